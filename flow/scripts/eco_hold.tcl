@@ -102,10 +102,12 @@ if {[$block getMinRoutingLayer] != $bottom_level || [$block getMaxRoutingLayer] 
 # Margins
 # ----------------------------------------------------------------------------
 
-# Hold margin in ps at both corners. Hold repair leaves every setup path at
+# Hold margin in ps at both corners: 5 ps, since run c1e's 15 ps took 1,609
+# cells for 18 endpoints below zero, most of them shift paths between 0
+# and 15 ps, and each new cell is a detailed-route risk. Hold repair leaves every setup path at
 # least the setup margin: the changed nets are judged on estimates until
 # they are routed again.
-set hold_slack_margin 15
+set hold_slack_margin 5
 if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN]} {
   set hold_slack_margin $::env(ECO_HOLD_MARGIN)
 }
@@ -182,6 +184,19 @@ repair_timing -hold -hold_margin $hold_slack_margin -setup_margin $setup_slack_m
 # ----------------------------------------------------------------------------
 # Legalization of new and resized cells
 # ----------------------------------------------------------------------------
+
+# New cells keep one site free on either side, so that they take no access
+# point of a neighbouring cell's pins: run c1e's router stopped on pins
+# without an access point (DRT-1231) beside new hold buffers
+set new_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $placed_before [$inst getName]]} {
+    lappend new_insts $inst
+  }
+}
+foreach inst $new_insts {
+  dpl::set_padding_inst $inst 1 1
+}
 
 # Unchanged cells are locked, so only new and resized cells move
 set locked {}
@@ -347,6 +362,10 @@ if {![design_is_routed]} {
 # ----------------------------------------------------------------------------
 
 set cells_after [llength [$block getInsts]]
+# The free sites beside new cells take filler like any other gap
+foreach inst $new_insts {
+  dpl::set_padding_inst $inst 0 0
+}
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
