@@ -6,6 +6,12 @@
 Design review
 =============
 
+``tilemem`` is the tile memory and preemption save/restore engine of one shader core of a mobile GPU. It holds
+a 32 x 32-pixel tile in four 256 x 128 SRAM banks for the blend unit and, on a preemption request, drains the
+fragments in flight and writes the tile, compressed block by block, with its progress map over an AXI4 master
+port. A restore reads it back. This document records the faults that review found in its plan and how each
+was handled.
+
 The plan was reviewed twice by reading, against the requirements. Each review worked concrete cases
 through the plan and reported only faults it could show. The first round (R1 to R12) found the faults below,
 each fixed in the plan before any RTL was written. The second round (S1 to S5) was held against the plan as
