@@ -6,6 +6,12 @@
 Review table
 ============
 
+``tilemem`` is the tile memory and preemption save/restore engine of one shader core of a mobile GPU. It holds
+a 32 x 32-pixel tile in four 256 x 128 SRAM banks for the blend unit and, on a preemption request, drains the
+fragments in flight and writes the tile, compressed block by block, with its progress map over an AXI4 master
+port. A restore reads it back. This document gives the verification state of each finding of the design review,
+the bench's handling of a CTRL write at the end of a preemption save, and the mutants that survive.
+
 1. Findings
 ===========
 
@@ -153,6 +159,8 @@ so each stays a survivor and no test was added for it. The sign-off check, whose
 the whole block, did not prove any of them equivalent. The check was run again with the directed run added
 (sign-off checks bench, coverage and mutants at the commit that adds it): 27 of 30 and 19 of 20 control mutants caught, the same
 four survivors, and line and branch coverage unchanged at 99.43% and 99.41%.
+
+The four survivors are listed below, and the reason that no stimulus at the ports shows each follows the table.
 
 ==== ========================================== ============================================ ==============
 No.  Place                                      Change                                       Finding
