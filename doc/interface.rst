@@ -2,9 +2,9 @@
 .. interface.rst  Ports, registers, protocols and save format
 .. ----------------------------------------------------------------------------
 
-=========================================================
+==========================================================
 Tile memory and preemption engine: interface specification
-=========================================================
+==========================================================
 
 The block ``tilemem`` holds one 32 x 32-pixel tile of a shader core at 128 bits per pixel. During
 rendering the blend unit reads and writes it one quad (2 x 2 pixels) at a time. On a preemption request
@@ -63,7 +63,8 @@ scan_out        out   16     Scan chain outputs
 2.2 Blend unit ports
 --------------------
 
-The blend unit uses three channels. Valid and the payload are held until accepted.
+The blend unit uses three channels, whose ports are listed below. Valid and the payload are held until
+accepted.
 
 =============== ===== ====== ==============================================================
 Port            Dir   Width  Description
@@ -86,7 +87,8 @@ bl_wr_data      in    512    Quad write data
 --------------------
 
 The port is an AXI4 master with 128-bit data, 40-bit addresses and 4-bit IDs. Lock, QoS, region and user
-signals are not provided; their AXI4 defaults apply. Constant outputs are listed with their values.
+signals are not provided, and their AXI4 defaults apply. The ports are listed below, the constant outputs
+with their values.
 
 =============== ===== ====== ==============================================================
 Port            Dir   Width  Description
@@ -129,7 +131,8 @@ axi_rready      out   1      Read data ready
 2.4 Register port and preemption handshake
 ------------------------------------------
 
-The register port runs on ``reg_clk``; the preemption handshake on ``gpu_clk``.
+The register port runs on ``reg_clk`` and the preemption handshake on ``gpu_clk``. Their ports are listed
+below.
 
 =============== ===== ====== ==============================================================
 Port            Dir   Width  Description
@@ -277,8 +280,8 @@ previous tile at the base already written for the next one.
 5. Registers
 ============
 
-Registers are 32 bits wide at word addresses on ``reg_addr``. A write to an address that is not listed is
-ignored, and a read returns 0.
+Registers are 32 bits wide at word addresses on ``reg_addr``. They are listed below. A write to an address
+that is not listed is ignored, and a read returns 0.
 
 ====== ================= ====== ===============================================================
 Addr   Name              Access Content
@@ -335,7 +338,7 @@ base is 16-byte aligned (its bits [3:0] are taken as 0).
 6.1 Image layout
 ----------------
 
-The image begins with a directory beat and eight map beats.
+The image begins with a directory beat and eight map beats. Its layout is given below.
 
 ============ ================================================================================
 Beat         Content
@@ -358,7 +361,7 @@ the delta fits in a w-bit two's-complement number (0 only for a delta of 0, 1 fo
 or 64 to 127). The plane width Wj is the largest width of plane j over the 64 pixels, and W is the sum of the
 16 plane widths. A block with W above 124 is stored raw, since its compressed form would be no shorter.
 
-The header beat opens every block.
+The header beat opens every block. Its fields are given below.
 
 ============ ================================================================================
 Bits         Content
@@ -468,7 +471,8 @@ refused.
 Each reset is asserted asynchronously and released synchronously inside the block. While a domain's reset
 is asserted, and until its synchronized release, no port of that domain accepts a transfer: ``bl_rd_ready``,
 ``bl_wr_ready``, ``bl_rsp_valid``, the AXI4 valid and ready outputs, ``preempt_ack`` and ``reg_ack`` are 0.
-The first transfer may take place in the first cycle after the release.
+The first transfer may take place in the first cycle after the release. The minimum length of each reset
+and what it does alone are given below.
 
 ========== ================= ===================================================================
 Reset      Minimum length    What it does
