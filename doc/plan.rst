@@ -20,7 +20,7 @@ stage the write and read streams, and a register port on its own clock carries c
 addresses.
 
 The block is implemented on ASAP7 at 1.06 GHz (``gpu_clk``, 0.943 ns) at the slow corner (SS, 0.63 V, 100 C) with
-on-chip variation, as one flat level of about 76,500 placed standard cells at two lanes (section 9) and eight SRAM
+on-chip variation, as one flat level of about 76,500 placed standard cells at two lanes (run f01, section 9) and eight SRAM
 macros.
 What is seen at the ports and registers, the save format and every contention rule are given in the interface
 specification; this document gives the structure that implements them, the floorplan, clocking, power grid and
@@ -66,6 +66,7 @@ A request held on the read port is matched in the cycle it is presented against 
 The match ends in a flop, so ``bl_rd_ready`` is registered, and it rises for one cycle only on a miss with a
 free entry and a free response slot. A quad register next to the port captures the request every cycle; while
 ready is high the core holds the request, so the register equals the port and the bank read leaves from flops.
+The stages of a read accepted in cycle t are given below.
 
 =========== ================================================================================
 Cycle       Read pipeline (request accepted in cycle t)
@@ -225,6 +226,30 @@ west edge, ordered by pixel slice so each 128-bit slice runs straight east to it
 at mid-height. The AXI4 port is on the north edge; the register port, the preemption handshake, test and reset
 ports on the south edge. Taps lie within 30 um along every row, rows beside macros included.
 
+5.4 Sizes and spacings
+----------------------
+
+The floorplan's sizes and spacings are set in ``flow/scripts/floorplan_settings.tcl``. They are given below
+with the reason for each.
+
+=========================== ============= ==========================================================================
+Item                        Value         Reason
+=========================== ============= ==========================================================================
+Core-to-die margin          2.16 um       8 rows and 45 M4 pitches, so the rows and the M4 tracks of the macro pins
+                                          share the core origin
+Macro origin grid           0.432 x       0.432 um is the least common multiple of the 0.054 um site and the
+                            2.16 um       0.048 um M5 pitch, 2.16 um that of the 0.27 um row and the M4 pitch, so
+                                          every macro sits on a row boundary with each pin centred on an M4 track
+Macro halo                  1 um          The macros obstruct M1 to M4 over their whole outline. 1 um keeps cell
+                                          pins and rails clear of it and the pin face free for access vias, and
+                                          hold buffers can still sit close to the pins
+Channel between C1 and C2   20 um         Holds the four bank interfaces with their port multiplexers
+                                          (section 9.1) and one hold delay cell per macro input (section 6.1)
+Logic strip between C2      15 um         Spreads the macros' supply current over the M8 and M9 mesh and keeps
+and C3                                    the staging column apart from the bank columns
+Tap spacing                 30 um         The kit's limit from a cell to a tap along each well
+=========================== ============= ==========================================================================
+
 6. Clock tree and power grid
 ============================
 
@@ -245,9 +270,13 @@ The tree is built by the flow's own scripts (``flow/scripts/cts_prepare.tcl`` an
   fours over up to 168 um and stopped its H-tree at 15 sinks, which left one net of the bank branch spanning
   100 um and 115 ps slower at global route than in its own estimate.
 * Fine gates. Each fine clock gate is split into ICGx5 copies on the same enable, one for each group of at
-  most 16 registers within 20 um, placed at the group's centre; a copy drives its registers directly.
+  most 16 registers within 20 um, placed at the group's centre; a copy drives its registers directly. The group
+  size is chosen for an ICGx5, which drives about 10 fF of clock pins and 12 fF of wire in such a group, against
+  the 60 ps clock-pin slew limit.
 * Branch trees. Below each root gate the tree is built bottom up from the sinks' locations. A leaf holds sinks
-  of one kind (at most 8 gate copies or at most 32 registers) within 25 um; each level above groups the
+  of one kind (at most 8 gate copies or at most 32 registers) within 25 um. 32 registers are about 16 fF of
+  clock pins and 10 fF of wire behind a BUFx16f, and gates and registers are not mixed on a leaf, so that the
+  balancing can pad a register leaf by the gate delay that it lacks. Each level above groups the
   buffers below it, at most 8 within 60 um, then 6 within 120 um, then 4, until the root gate drives four or
   fewer. Every sink of a branch thus sits at the same depth.
 * Balancing and macro taps. The registers' latencies at SS are balanced to their 99th percentile by BUFx2
@@ -269,7 +298,10 @@ sixfold, and the run was stopped before it routed (``runs/c2_stopped/record.rst`
 
 VDD and VSS run on M1 rails under the rows with M2 follow-pins over them (joined by V1 cuts every 0.114 um; they
 take no signal track). M9 straps 0.8 um wide run north-south at 5 um per net over the whole core, VDD 2.5 um east
-of each VSS strap, with two-cut via stacks to the rails at every crossing. Over the logic, M8 straps 0.144 um wide
+of each VSS strap, with two-cut via stacks to the rails at every crossing. At that pitch a cell lies within 2.5 um
+of a stack of each net along its rails (4.7 um at the ends of the rows beside the macros), and a cell midway
+between two stacks reaches M9 through 2.5 um of rail and a stack on either side, about 60 ohm, so a clock buffer
+drawing 50 uA loses 0.5% of the supply there. Over the logic, M8 straps 0.144 um wide
 lie in the gaps between rails, VDD and VSS in turn at 0.27 um, and join every M9 strap they cross through a
 seven-cut array; they cannot lie over a rail, since pdngen drops any via stack that meets a strap of either net on
 a layer between. Over the macros, M8 straps run on every fourth M4 supply stripe of each net with seven via stacks
@@ -293,8 +325,8 @@ gates' output power left lumped at the root gates, as the ideal-clock estimate h
 ----------
 
 Timing is signed off at SS 0.63 V 100 C with 5% on-chip variation (10% on the macros), a setup uncertainty of
-28 ps and a hold uncertainty of 8 ps, and hold also at FF. The port budgets are given as the share of the period
-outside the block.
+28 ps and a hold uncertainty of 8 ps, and hold also at FF. The port budgets are given below as the share of the
+period outside the block, with the time that this leaves inside it.
 
 =================== ============= ================= ================================================
 Interface           Outside share Inside (ps)       Note
@@ -531,16 +563,16 @@ a routed run are kept in ``flow/tech/margins_fitted.tcl``, which
 installs. Each fitted margin is the larger of the stage's worst-slack
 optimism and the 95th percentile of its optimism at the 200 worst routed
 endpoints, rounded up to 5 ps and at least 10 ps. A margin fitted on one run
-is judged by the correlation record of the next. The first values and the
-margins fitted on run f01, timed with the installed wire RC, are given in
-the following table.
+is judged by the correlation record of the next.
 
 The f01 fit is kept in the run's record (``runs/f01_route/margins_fit.tcl``)
 and is not installed: its endpoint optimism at placement and at the clock
 tree stage came mostly from f01's clock tree, whose bank branch gained up to
 115 ps of wire delay between the tree's estimate and global route. Runs c1
 and c2 replace that tree, so they ran with the first values, and the
-margins are fitted again from their correlation record (section 8.3).
+margins are fitted again from their correlation record (section 8.3). The
+first values and the margins fitted on run f01, timed with the installed
+wire RC, are given in the following table.
 
 =========== ======= ======= ==================================== ===========================================
 stage       first   f01     f01 optimism (worst slack, endpoint  main sources of optimism
@@ -612,7 +644,8 @@ LANES   Synthesized      Flops     Clock gates   Placed       Die (um)
 
 ``LANES`` = 2 comes nearest, and it is the block's value. The first estimate of about 50,000 placed standard
 cells was made before synthesis and is replaced by the counts of the frozen RTL below: about 75,000 synthesized
-standard cells, 76,500 placed and 87,300 after clock tree and routing, at ``LANES`` = 2. The die of section 5.1
+standard cells, 76,500 placed and 87,300 after clock tree and routing, at ``LANES`` = 2 (run f01, sections 9.1
+and 9.2). The die of section 5.1
 is sized from the synthesized area and needs no change. No function was added or removed to reach a size.
 
 9.1 Cells per unit
