@@ -10,7 +10,7 @@ Tile memory and preemption save/restore engine: flow set-up and correlation
 =========
 
 ``tilemem`` is the tile buffer and preemption save/restore engine of one shader core, a flat block of about
-87,000 standard cells after routing and eight SRAM macros on ASAP7, timed at 1.06 GHz at SS (0.63 V, 100 C) with
+87,000 standard cells after routing (run f01) and eight SRAM macros on ASAP7, timed at 1.06 GHz at SS (0.63 V, 100 C) with
 on-chip variation. It is the first block taken through the project's OpenROAD-flow-scripts flow, and its
 technology set-up is the one that the next blocks reuse. The set-up only tightens the installed ASAP7 platform
 of OpenROAD-flow-scripts: it bars cells, orders the threshold-voltage flavours and caps SLVT, gives per-layer

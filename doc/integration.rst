@@ -13,7 +13,7 @@ Tile memory and preemption save/restore engine: integration notes
 eight cores. It holds a 32 x 32-pixel tile in four 256 x 128 SRAM banks, serves the blend unit over 512-bit
 valid/ready ports on ``gpu_clk`` (1.06 GHz), saves and restores the tile over a 128-bit AXI4 master port, and
 takes commands on a register port on ``reg_clk`` (250 MHz, asynchronous). It is one flat hard block on ASAP7:
-157.015 x 251.224 um, about 87,000 standard cells after routing and eight SRAM macros, signals on M2 to M7 and the
+157.015 x 251.224 um, about 87,000 standard cells after routing (run f01) and eight SRAM macros, signals on M2 to M7 and the
 supply grid on M8 and M9. What is seen at its ports is specified in the interface specification. This document
 gives what the shader core needs to place, connect, time and power it.
 
