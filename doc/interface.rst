@@ -296,8 +296,8 @@ Addr   Name              Access Content
 7      ID                R      32'h544D_0001
 ====== ================= ====== ===============================================================
 
-Every register resets to 0 except ID. STATUS.done is set when an operation ends and cleared when the next one
-starts. STATUS.phase is 0 idle, 1 drain, 2 save, 3 restore, 4 waiting for ``preempt_req`` to fall. The error
+Every register resets to 0 except ID. A write of CTRL with neither bit set starts nothing and leaves STATUS
+unchanged. STATUS.done is set when an operation ends and cleared when the next one starts. STATUS.phase is 0 idle, 1 drain, 2 save, 3 restore, 4 waiting for ``preempt_req`` to fall. The error
 codes are listed below.
 
 ====== ================ =================================================================
@@ -423,6 +423,7 @@ preempt_req during a restore                     Waits for the restore (map load
                                                  held base writes, then drains and saves
 preempt_req with no valid save base              Drain, no AXI write, error NO_BASE; preempt_ack rises
                                                  within four cycles after the drain ends
+CTRL restore with no valid restore base          Refused with error NO_BASE, and no AXI read is issued
 CTRL write while an operation runs               Dropped; error BUSY, which the operation's own
                                                  code replaces when the operation ends; the
                                                  operation goes on
