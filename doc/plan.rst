@@ -571,8 +571,9 @@ tree stage came mostly from f01's clock tree, whose bank branch gained up to
 115 ps of wire delay between the tree's estimate and global route. Runs c1
 and c2 replace that tree, so they ran with the first values, and the
 margins are fitted again from their correlation record (section 8.3). The
-first values and the margins fitted on run f01, timed with the installed
-wire RC, are given in the following table.
+first values are derived stage by stage in the flow set-up record, section
+5.1. They and the margins fitted on run f01, timed with the installed wire
+RC, are given in the following table.
 
 =========== ======= ======= ==================================== ===========================================
 stage       first   f01     f01 optimism (worst slack, endpoint  main sources of optimism
