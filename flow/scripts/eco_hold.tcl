@@ -281,6 +281,25 @@ puts [format "ECO: %d new cells, %d resized, %d moved; %d changed nets, %d wires
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# Every signal net is then routed again from its global route guide. Run
+# c1e2 routed only the changed nets into the old wires: the router stopped
+# once on a pin without an access point (DRT-1231) and then held at 49
+# violations (7 shorts beside new cells, the rest spacing of the clock trunk
+# nets to the rails) for eight passes. A route of the whole block from the
+# guides is the flow's own detailed route, which ends clean.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "ECO: wires of $rerouted signal nets destroyed, routed again from their guides"
+
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
@@ -356,6 +375,11 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if {![design_is_routed]} {
   error "eco_hold: unrouted nets after the ECO"
 }
+# A route that ends with violations fails the stage (run c1e2 wrote its
+# database with 49)
+if {$violations != 0} {
+  error "eco_hold: $violations routing violations after the ECO ($drc_report)"
+}
 
 # ----------------------------------------------------------------------------
 # Filler and supplies
@@ -399,10 +423,11 @@ lappend summary_lines "" \
   "moved_cells           $moved_cells" \
   "legalization          $legalization" \
   "changed_nets          [dict size $changed]" \
+  "rerouted_nets         $rerouted" \
   "access_rounds         $access_rounds" \
   "antenna_rounds        $antenna_rounds" \
   "route_violations      $violations"
-set report [open $::env(REPORTS_DIR)/5_4_eco_summary.txt w]
+set report [open $::env(REPORTS_DIR)/5_4_eco_repair.txt w]
 puts $report [join $summary_lines \n]
 close $report
 puts [join $summary_lines \n]
