@@ -3761,6 +3761,651 @@ module tilemem_tb;
     note($sformatf("between contexts: %0d-beat image of the previous tile saved again at %h", beats, base_c));
   endtask
 
+  // --------------------------------------------------------------------------
+  // Requests that meet (interface specification, section 7)
+  // --------------------------------------------------------------------------
+
+  // Time of the last gpu_clk rising edge, to keep a crossing away from it
+  realtime        gpu_edge_ns = 0;
+
+  always @(posedge gpu_clk) begin
+    gpu_edge_ns = $realtime;
+  end
+
+  // Posts a CTRL write and returns the gpu_clk cycle count at the second
+  // reg_clk edge after reg_req rises, where the crossing launches its flag.
+  // The gpu_clk side takes the command a fixed number of gpu_clk edges after
+  // that edge. A launch within 20 ps of a gpu_clk edge is reported as not
+  // clean, since the order of the two edges is then not defined.
+  task automatic ctrl_write_launch(input logic [31:0] command, output longint launch_cycle, output logic clean);
+    realtime since_edge;
+
+    fork
+      reg_write(REG_CTRL, command);
+    join_none
+    @(posedge reg_req);
+    @(posedge reg_clk);
+    @(posedge reg_clk);
+    since_edge   = $realtime - gpu_edge_ns;
+    launch_cycle = cycle;
+    clean        = (since_edge > 0.02) && (since_edge < period_ns - 0.02);
+  endtask
+
+  task automatic wait_reg_idle();
+    while (reg_lock) begin
+      step();
+    end
+  endtask
+
+  // Read requests for 40 quads from first_quad, each retired two cycles after its response
+  task automatic queue_read_stream(input int first_quad);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 40; i++) begin
+      frag_queue.push_back(make_fragment((first_quad + i) % 256, i == 0, 4'hF, -1, 2));
+    end
+  endtask
+
+  // CTRL save with no valid save base: the block drains, writes nothing,
+  // ends with NO_BASE and raises no preempt_ack
+  task automatic directed_ctrl_save_no_base();
+    logic [31:0] status;
+    int          acks_before;
+    int          accepts_before;
+    int          in_flight;
+    int          waited;
+    logic        drained;
+
+    /* verilator unroll_disable */
+    for (int i = 0; i < 48; i++) begin
+      frag_queue.push_back(make_fragment(i * 5 + 2, i == 0, 4'hF, -1, random_range(150, 300)));
+    end
+    waited = 0;
+    while (flight_count < 16 && waited < 2000) begin
+      step();
+      waited++;
+    end
+    u_axi.clear_logs();
+    acks_before = ack_rise_count;
+    reg_write(REG_CTRL, 32'h1);
+
+    // from reg_ack on, reads wait until every fragment in flight has retired
+    in_flight      = flight_count;
+    accepts_before = accept_count;
+    drained        = 1'b0;
+    waited         = 0;
+    if (in_flight == 0) begin
+      fail("save with no base: no fragment in flight when the command was acknowledged");
+    end
+    while (!render_idle() && waited < 5000) begin
+      if (flight_count == 0 && response_queue.size() == 0 && !wr_presenting) begin
+        drained = 1'b1;
+      end
+      if (accept_count != accepts_before && !drained) begin
+        fail("save with no base: a read was accepted before the drain ended");
+        accepts_before = accept_count;
+      end
+      step();
+      waited++;
+    end
+    if (!render_idle()) begin
+      fail("save with no base: traffic did not finish after the drain");
+    end
+    reg_read(REG_STATUS, status);
+    if (status[0] || !status[1] || status_code(status) != CODE_NO_BASE) begin
+      fail($sformatf("save with no base: STATUS %h, expected done, idle and code 2", status));
+    end
+    if (u_axi.aw_log.size() != 0 || u_axi.w_log.size() != 0) begin
+      fail("save with no base: written on AXI");
+    end
+    if (ack_rise_count != acks_before || preempt_ack) begin
+      fail("save with no base: preempt_ack rose for a CTRL save");
+    end
+    note($sformatf("save with no base: %0d fragments in flight at reg_ack, NO_BASE, nothing written", in_flight));
+  endtask
+
+  // preempt_req and a CTRL restore taken at the same gpu_clk edge. The edge
+  // T at which the command is taken is found from the read port: the drain
+  // holds bl_rd_ready low from the cycle after edge T, so a read stream
+  // accepted every second cycle ends in the cycle that edge T or edge T - 1
+  // begins, and launches of both parities give T. preempt_req raised in the
+  // cycle before edge T meets the command at that edge. With no save base
+  // each preemption ends at once with NO_BASE, so only the AXI reads tell
+  // whether the restore ran.
+  task automatic directed_preempt_meets_ctrl();
+    logic [39:0] restore_base;
+    logic [31:0] status;
+    longint      launch;
+    longint      last_accept;
+    logic        clean;
+    logic [1:0]  parity_seen;
+    int          offset [2];
+    int          taken;
+    int          trial;
+    int          first_accept;
+    int          offset_now;
+    int          rise;
+    logic        restored;
+    string       label;
+
+    // launch to last read before the drain, in both parities
+    parity_seen = 2'b00;
+    offset[0]   = -1;
+    offset[1]   = -1;
+    trial       = 0;
+    while (parity_seen != 2'b11 && trial < 12) begin
+      queue_read_stream(trial * 40);
+      first_accept = accept_count;
+      while (accept_count < first_accept + 4) begin
+        step();
+      end
+      step(trial % 3);
+      u_axi.clear_logs();
+      ctrl_write_launch(32'h1, launch, clean);
+      wait_reg_idle();
+      wait_render_idle(3000, "command cycle, stream");
+      reg_read(REG_STATUS, status);
+      if (status_code(status) != CODE_NO_BASE || u_axi.aw_log.size() != 0) begin
+        fail($sformatf("command cycle: STATUS %h with %0d writes; the case needs no valid save base", status,
+                       u_axi.aw_log.size()));
+        return;
+      end
+      last_accept = 0;
+      for (int i = first_accept; i < accept_log.size(); i++) begin
+        if (accept_log[i] > launch && (i + 1 == accept_log.size() || accept_log[i + 1] > accept_log[i] + 2)) begin
+          last_accept = accept_log[i];
+          break;
+        end
+      end
+      offset_now = int'(last_accept - launch);
+      if (clean && last_accept != 0) begin
+        parity_seen[offset_now % 2] = 1'b1;
+        if (offset_now > offset[offset_now % 2]) begin
+          offset[offset_now % 2] = offset_now;
+        end
+      end
+      if (clean) begin
+        note($sformatf("command cycle, trial %0d: last read before the drain %0d cycles after the launch", trial,
+                       offset_now));
+      end else begin
+        note($sformatf("command cycle, trial %0d: launch near a gpu_clk edge, not used", trial));
+      end
+      trial++;
+    end
+    if (parity_seen != 2'b11 || offset[0] - offset[1] > 1 || offset[1] - offset[0] > 1) begin
+      fail($sformatf("command cycle: last reads at %0d and %0d cycles after the launch; expected one of each parity, one apart",
+                     offset[0], offset[1]));
+      return;
+    end
+    taken = (offset[0] > offset[1]) ? offset[0] : offset[1];
+    note($sformatf("command cycle: a CTRL write is taken at gpu_clk edge %0d after the launch", taken));
+
+    // preempt_req first seen at the edges before, at and after the command's
+    restore_base = 40'h5A_0000_0000;
+    load_case("flat");
+    load_memory_from_case(restore_base);
+    set_restore_base(restore_base);
+    /* verilator unroll_disable */
+    for (int delta = -2; delta <= 1; delta++) begin
+      label = $sformatf("preempt_req with a CTRL restore, seen %0d edges from the command's", delta);
+      clean = 1'b0;
+      while (!clean) begin
+        u_axi.clear_logs();
+        set_restore_expectation_from_case();
+        ctrl_write_launch(32'h2, launch, clean);
+        if (!clean) begin
+          note($sformatf("%s: launch near a gpu_clk edge, written again", label));
+          wait_reg_idle();
+          wait_status_done(status, 8'b0000_1010, label);
+          restore_armed = 1'b0;
+          step(20);
+        end
+      end
+      rise = int'(launch) + taken - 1 + delta;
+      if (cycle >= longint'(rise)) begin
+        fail($sformatf("%s: the bench reached cycle %0d after the rise cycle %0d", label, cycle, rise));
+      end
+      while (cycle < longint'(rise)) begin
+        step();
+      end
+      raise_preempt();
+      wait_ack(5000, label);
+      wait_reg_idle();
+      reg_read(REG_STATUS, status);
+      step();
+      release_preempt(label);
+      restored = restore_taken;
+      restore_armed = 1'b0;
+      if (status_phase(status) != PHASE_WAIT_REQ || status_code(status) != CODE_NO_BASE) begin
+        fail($sformatf("%s: STATUS %h while preempt_ack is high, expected phase 4 and NO_BASE", label, status));
+      end
+      if (u_axi.aw_log.size() != 0) begin
+        fail($sformatf("%s: written on AXI with no save base", label));
+      end
+      if (delta <= 0 && restored) begin
+        fail($sformatf("%s: the restore ran; preempt_req seen at or before the command's edge must refuse it with BUSY", label));
+      end
+      if (delta > 0 && !restored) begin
+        fail($sformatf("%s: the restore did not run; a command taken before preempt_req is seen starts it", label));
+      end
+      if (restored) begin
+        check_restore_reads(restore_base, case_beats, 1'b1, label);
+        if (u_axi.r_last_cycle >= ack_rise_cycle) begin
+          fail($sformatf("%s: preempt_ack rose before the restore's last read beat", label));
+        end
+      end
+      if (restored) begin
+        note($sformatf("%s: restore, then the preemption", label));
+      end else begin
+        note($sformatf("%s: command refused, preemption only", label));
+      end
+    end
+    queue_readback();
+    wait_render_idle(5000, "preempt_req with a CTRL restore, read back");
+  endtask
+
+  // CTRL with both bits while a save runs: BUSY, not BAD_CMD
+  task automatic directed_ctrl_both_bits_busy();
+    logic [39:0] base;
+    logic [31:0] status;
+
+    base = 40'h5B_0000_0200;
+    set_save_base(base);
+    set_restore_base(40'h5B_0010_0000);
+    queue_full_tile(0, 1, 3);
+    wait_render_idle(3000, "both bits while busy, tile");
+    u_axi.wready_pct = 25;
+    arm_save(base);
+    reg_write(REG_CTRL, 32'h1);
+    reg_write(REG_CTRL, 32'h3);
+    reg_read(REG_STATUS, status);
+    if (!status[0] || status_code(status) != CODE_BUSY) begin
+      fail($sformatf("both bits while busy: STATUS %h, expected busy with code 1 (BUSY), not 3", status));
+    end
+    wait_status_done(status, 8'b0000_0110, "both bits while busy");
+    if (status_code(status) != CODE_NONE) begin
+      fail($sformatf("both bits while busy: STATUS %h at the end, expected the save's code 0", status));
+    end
+    if (u_axi.ar_log.size() != 0) begin
+      fail("both bits while busy: a read was issued");
+    end
+    finish_save_check(base, "both bits while busy");
+    axi_quiet();
+  endtask
+
+  // A preemption waiting behind a restore that ends in READ_ERR or FORMAT:
+  // the map and skip mask are cleared, the save follows, and its own code
+  // replaces the restore's error. The saved tile content is not defined, so
+  // only the image's form and its map are checked.
+  task automatic directed_preempt_after_restore_error();
+    logic [39:0]  base;
+    logic [39:0]  restore_base;
+    logic [127:0] directory;
+    logic [31:0]  status;
+    int           beats;
+    int           waited;
+    string        label;
+
+    base = 40'h5C_0000_0000;
+    set_save_base(base);
+    /* verilator unroll_disable */
+    for (int trial = 0; trial < 2; trial++) begin
+      label        = (trial == 0) ? "preempt behind a READ_ERR restore" : "preempt behind a FORMAT restore";
+      restore_base = 40'h5C_0100_0000 + 40'(trial) * 40'h0_0100_0000;
+      if (trial == 0) begin
+        // SLVERR on map beat 3, after two map beats are loaded
+        load_case("grad");
+        u_axi.rerror_beat = 3;
+        u_axi.rerror_resp = 2'b10;
+      end else begin
+        load_bad_case("bad_width");
+      end
+      load_memory_from_case(restore_base);
+      set_restore_base(restore_base);
+      u_axi.rdelay_min = 10;
+      u_axi.rdelay_max = 30;
+      u_axi.clear_logs();
+      reg_write(REG_CTRL, 32'h2);
+      waited = 0;
+      while (u_axi.ar_log.size() == 0 && waited < 1000) begin
+        step();
+        waited++;
+      end
+      raise_preempt();
+      wait_ack(20000, label);
+      if (preempt_rise_cycle >= u_axi.r_last_cycle) begin
+        fail($sformatf("%s: preempt_req rose after the restore's last read beat", label));
+      end
+      if (u_axi.aw_log.size() == 0 || u_axi.aw_log[0].cycle <= u_axi.r_last_cycle) begin
+        fail($sformatf("%s: no save after the restore's last read beat", label));
+      end
+      check_ack_after_writes(label);
+      reg_read(REG_STATUS, status);
+      if (!status[1] || status_phase(status) != PHASE_WAIT_REQ || status_code(status) != CODE_NONE) begin
+        fail($sformatf("%s: STATUS %h while preempt_ack is high, expected done in phase 4 with the save's code 0",
+                       label, status));
+      end
+      step();
+      release_preempt(label);
+
+      // the image: a well-formed directory, every block written once, a clear map
+      directory = u_axi.mem.exists(base[39:4]) ? u_axi.mem[base[39:4]] : 128'h0;
+      beats     = 9;
+      /* verilator unroll_disable */
+      for (int b = 0; b < 16; b++) begin
+        beats += int'(directory[7 * b +: 7]);
+      end
+      if (directory[127:112] != 16'h0001) begin
+        fail($sformatf("%s: directory %h has no version 1", label, directory));
+      end
+      if (u_axi.w_log.size() != beats) begin
+        fail($sformatf("%s: %0d beats written, the directory gives %0d", label, u_axi.w_log.size(), beats));
+      end
+      /* verilator unroll_disable */
+      for (int m = 0; m < 8; m++) begin
+        if (u_axi.mem[base[39:4] + 36'(1 + m)] != 128'h0) begin
+          fail($sformatf("%s: saved map beat %0d is %h, expected clear", label, m, u_axi.mem[base[39:4] + 36'(1 + m)]));
+        end
+      end
+      note($sformatf("%s: %0d-beat image with a clear map, STATUS %h", label, beats, status));
+
+      // the tile is not defined; the map and skip mask are clear
+      for (int q = 0; q < 256; q++) begin
+        shadow_known[q] = 4'h0;
+      end
+      shadow_map         = '0;
+      shadow_skip        = '0;
+      shadow_state_known = 1'b1;
+      axi_quiet();
+    end
+
+    // with the skip mask clear, fragments without a marker write every pixel
+    /* verilator unroll_disable */
+    for (int i = 0; i < 16; i++) begin
+      frag_queue.push_back(make_fragment(i * 16 + 5, 1'b0, 4'hF, -1, 2));
+    end
+    wait_render_idle(2000, "writes after the restore errors");
+    queue_readback();
+    wait_render_idle(5000, "read back after the restore errors");
+  endtask
+
+  // Restore with both a read error and a format error: the first is kept.
+  // On the directory beat both come from one beat and READ_ERR is given.
+  // Against a bad block header, SLVERR is put on each beat from two before
+  // the header to 24 after it: up to some beat READ_ERR is given, and from
+  // the next on FORMAT, which a later error response no longer changes.
+  task automatic restore_code(input logic [39:0] base, input string label, output int code);
+    logic [31:0] status;
+
+    u_axi.clear_logs();
+    reg_write(REG_CTRL, 32'h2);
+    wait_status_done(status, 8'b0000_1010, label);
+    code = status_code(status);
+    if (u_axi.reads_outstanding() != 0) begin
+      fail($sformatf("%s: read bursts outstanding at the end of the restore", label));
+    end
+    check_restore_reads(base, MAX_BEATS, 1'b0, label);
+    for (int q = 0; q < 256; q++) begin
+      shadow_known[q] = 4'h0;
+    end
+    shadow_map         = '0;
+    shadow_skip        = '0;
+    shadow_state_known = 1'b1;
+  endtask
+
+  task automatic directed_read_and_format_errors();
+    logic [39:0] restore_base;
+    int          code;
+    int          header_beat;
+    int          last_read_error;
+    int          format_kept;
+    logic        format_seen;
+    string       label;
+
+    // the directory beat malformed and answered with SLVERR
+    load_bad_case("bad_version");
+    restore_base = 40'h5D_0000_0000;
+    load_memory_from_case(restore_base);
+    set_restore_base(restore_base);
+    u_axi.rerror_beat = 0;
+    u_axi.rerror_resp = 2'b10;
+    restore_code(restore_base, "bad directory with SLVERR", code);
+    if (code != CODE_READ_ERR || u_axi.ar_log.size() != 1) begin
+      fail($sformatf("bad directory with SLVERR: code %0d after %0d reads, expected 6 (READ_ERR) after one",
+                     code, u_axi.ar_log.size()));
+    end
+    axi_quiet();
+
+    // a bad block header at beat header_beat, with no read latency
+    load_bad_case("bad_width");
+    header_beat  = int'(case_info[1]);
+    restore_base = 40'h5D_0100_0000;
+    load_memory_from_case(restore_base);
+    set_restore_base(restore_base);
+    last_read_error = -100;
+    format_kept     = 0;
+    format_seen     = 1'b0;
+    /* verilator unroll_disable */
+    for (int offset = -2; offset <= 24; offset++) begin
+      label = $sformatf("bad header with SLVERR %0d beats after it", offset);
+      u_axi.rerror_beat = header_beat + offset;
+      u_axi.rerror_resp = 2'b10;
+      restore_code(restore_base, label, code);
+      if (code == CODE_READ_ERR) begin
+        last_read_error = offset;
+        if (format_seen) begin
+          fail($sformatf("%s: READ_ERR after an earlier error beat gave FORMAT", label));
+        end
+      end else if (code == CODE_FORMAT) begin
+        format_seen = 1'b1;
+        if (u_axi.r_beat_total > header_beat + offset) begin
+          format_kept++;
+        end
+        if (offset <= 0) begin
+          fail($sformatf("%s: FORMAT, although the error response came no later than the bad header", label));
+        end
+      end else begin
+        fail($sformatf("%s: code %0d, expected 6 (READ_ERR) or 7 (FORMAT)", label, code));
+      end
+    end
+    axi_quiet();
+    note($sformatf("bad header at beat %0d: READ_ERR up to an error beat %0d after it, FORMAT beyond; %0d FORMAT restores took the error beat",
+                   header_beat, last_read_error, format_kept));
+    if (last_read_error < 0 || !format_seen || format_kept == 0) begin
+      fail("read and format errors: the sweep did not give READ_ERR after the header, FORMAT, and FORMAT with the error beat taken");
+    end
+  endtask
+
+  // Write bursts outstanding on ID 0: every B response is held until the
+  // directory's write address has been taken, which does not wait for them
+  task automatic directed_outstanding_bursts();
+    logic [39:0] base;
+    int          waited;
+    int          bursts;
+    logic        directory_seen;
+
+    base = 40'h5E_0000_0100;
+    set_save_base(base);
+    queue_full_tile(0, 1, 3);
+    wait_render_idle(3000, "outstanding bursts, tile");
+    arm_save(base);
+    u_axi.bhold_addr = base + 40'h10;
+    u_axi.bhold      = 1'b1;
+    raise_preempt();
+    directory_seen = 1'b0;
+    waited         = 0;
+    while (!directory_seen && waited < 5000) begin
+      step();
+      waited++;
+      foreach (u_axi.aw_log[i]) begin
+        if (u_axi.aw_log[i].addr == base) begin
+          directory_seen = 1'b1;
+        end
+      end
+    end
+    bursts = u_axi.aw_log.size();
+    if (!directory_seen) begin
+      fail("outstanding bursts: the directory's write address was not issued while B responses were held");
+    end
+    if (u_axi.b_log.size() != 0 || bursts < 18) begin
+      fail($sformatf("outstanding bursts: %0d B responses taken with %0d bursts issued, expected none and 18 or more",
+                     u_axi.b_log.size(), bursts));
+    end
+    step(50);
+    if (s_ack) begin
+      fail("outstanding bursts: preempt_ack rose with B responses held");
+    end
+    u_axi.bhold = 1'b0;
+    wait_ack(5000, "outstanding bursts");
+    check_ack_after_writes("outstanding bursts");
+    release_preempt("outstanding bursts");
+    finish_save_check(base, "outstanding bursts");
+    note($sformatf("outstanding bursts: directory address taken with %0d bursts and no B response", bursts));
+  endtask
+
+  // Two writes of each base while a save runs: the last of each is used
+  task automatic directed_base_written_twice();
+    logic [39:0] base_first;
+    logic [39:0] base_second;
+    logic [39:0] base_third;
+    logic [39:0] restore_first;
+    logic [39:0] restore_second;
+    logic [31:0] status;
+
+    base_first     = 40'h5F_0000_0000;
+    base_second    = 40'h5F_0001_0000;
+    base_third     = 40'h5F_0002_0000;
+    restore_first  = 40'h5F_0100_0000;
+    restore_second = 40'h5F_0200_0000;
+    load_case("flat");
+    load_memory_from_case(restore_second);
+    set_save_base(base_first);
+    queue_full_tile(0, 1, 3);
+    wait_render_idle(3000, "base written twice, tile");
+    u_axi.wready_pct = 25;
+    arm_save(base_first);
+    reg_write(REG_CTRL, 32'h1);
+    set_save_base(base_second);
+    set_save_base(base_third);
+    set_restore_base(restore_first);
+    set_restore_base(restore_second);
+    reg_read(REG_STATUS, status);
+    if (!status[0] || status_phase(status) != PHASE_SAVE) begin
+      fail($sformatf("base written twice: STATUS %h after the base writes, expected the save still running", status));
+    end
+    wait_status_done(status, 8'b0000_0110, "base written twice");
+    finish_save_check(base_first, "base written twice, running save");
+    axi_quiet();
+    set_restore_expectation_from_case();
+    ctrl_restore(restore_second, case_beats, CODE_NONE, "base written twice, restore");
+    check_restore_reads(restore_second, case_beats, 1'b1, "base written twice, restore");
+    preempt_save(base_third, 0, "base written twice, next save");
+  endtask
+
+  // preempt_req dropped before preempt_ack, once in the drain and once
+  // during the save's writes: the save completes and no acknowledge rises
+  task automatic directed_preempt_dropped();
+    logic [39:0] base;
+    logic [31:0] status;
+    int          acks_before;
+    int          waited;
+    string       label;
+
+    base = 40'h60_0000_0000;
+    set_save_base(base);
+    /* verilator unroll_disable */
+    for (int trial = 0; trial < 2; trial++) begin
+      label = (trial == 0) ? "preempt_req dropped in the drain" : "preempt_req dropped during the save";
+      queue_full_tile(3, 1, 4);
+      if (trial == 0) begin
+        /* verilator unroll_disable */
+        for (int i = 0; i < 12; i++) begin
+          frag_queue.push_back(make_fragment(i * 20 + 1, 1'b0, 4'hF, -1, 200));
+        end
+        while (frag_queue.size() > 0) begin
+          step();
+        end
+      end else begin
+        wait_render_idle(3000, label);
+      end
+      acks_before = ack_rise_count;
+      arm_save(base);
+      raise_preempt();
+      waited = 0;
+      if (trial == 0) begin
+        step(3);
+        if (flight_count == 0) begin
+          fail($sformatf("%s: no fragment in flight when preempt_req fell", label));
+        end
+      end else begin
+        while (u_axi.w_log.size() < 100 && waited < 5000) begin
+          step();
+          waited++;
+        end
+      end
+      preempt_req = 1'b0;
+      wait_status_done(status, 8'b0000_0110, label);
+      if (status_code(status) != CODE_NONE) begin
+        fail($sformatf("%s: STATUS %h at the end, expected code 0", label, status));
+      end
+      step(20);
+      if (ack_rise_count != acks_before || preempt_ack) begin
+        fail($sformatf("%s: preempt_ack rose", label));
+      end
+      finish_save_check(base, label);
+      expect_save_size(expect_beats, label);
+      wait_render_idle(3000, label);
+    end
+  endtask
+
+  // preempt_req held high through rst_gpu_n: after the reset the block
+  // drains and acknowledges with NO_BASE, since the reset cleared the bases
+  task automatic directed_preempt_through_reset();
+    logic [39:0] base;
+    logic [31:0] status;
+    longint      release_cycle;
+    int          waited;
+
+    base = 40'h61_0000_0000;
+    set_save_base(base);
+    queue_full_tile(0, 1, 3);
+    wait_render_idle(3000, "preempt_req through reset, tile");
+    u_axi.clear_logs();
+    snap_armed = 1'b0;
+    raise_preempt();
+    waited = 0;
+    while (u_axi.w_log.size() < 200 && waited < 5000) begin
+      step();
+      waited++;
+    end
+
+    rst_gpu_n = 1'b0;
+    flush_render();
+    restore_armed  = 1'b0;
+    save_window    = 1'b0;
+    restore_window = 1'b0;
+    for (int q = 0; q < 256; q++) begin
+      shadow_known[q] = 4'h0;
+    end
+    shadow_state_known = 1'b0;
+    step(GPU_RESET_CYCLES);
+    rst_gpu_n = 1'b1;
+    release_cycle = cycle;
+    u_axi.clear_logs();
+
+    wait_ack(64, "preempt_req through reset");
+    note($sformatf("preempt_req through reset: preempt_ack %0d cycles after rst_gpu_n rose", ack_rise_cycle - release_cycle));
+    reg_read(REG_STATUS, status);
+    if (!status[0] || !status[1] || status_phase(status) != PHASE_WAIT_REQ || status_code(status) != CODE_NO_BASE) begin
+      fail($sformatf("preempt_req through reset: STATUS %h, expected busy and done in phase 4 with NO_BASE", status));
+    end
+    step();
+    release_preempt("preempt_req through reset");
+    if (u_axi.aw_log.size() != 0 || u_axi.w_log.size() != 0) begin
+      fail("preempt_req through reset: written on AXI after the reset");
+    end
+    expect_status(CODE_NO_BASE, "preempt_req through reset, after preempt_ack");
+  endtask
+
   // The directed cases in order; +case=NAME runs one of them
   task automatic run_directed();
     string selected;
@@ -3768,11 +4413,22 @@ module tilemem_tb;
     selected = "";
     void'($value$plusargs("case=%s", selected));
     if (!(selected inside {"", "ctrl_near_ack", "skip_copy", "skip_clear", "held_request",
-                           "save_base_after_restore", "preempt_between_contexts"})) begin
+                           "save_base_after_restore", "preempt_between_contexts", "ctrl_save_no_base",
+                           "preempt_meets_ctrl", "ctrl_both_bits_busy", "preempt_after_restore_error",
+                           "read_and_format_errors", "outstanding_bursts", "base_written_twice",
+                           "preempt_dropped", "preempt_through_reset"})) begin
       fail($sformatf("unknown directed case %s", selected));
       return;
     end
     start_run();
+
+    // with no valid base, before any case writes one
+    if (selected == "" || selected == "ctrl_save_no_base") begin
+      directed_ctrl_save_no_base();
+    end
+    if (selected == "" || selected == "preempt_meets_ctrl") begin
+      directed_preempt_meets_ctrl();
+    end
     if (selected == "" || selected == "ctrl_near_ack") begin
       directed_ctrl_near_ack();
     end
@@ -3790,6 +4446,29 @@ module tilemem_tb;
     end
     if (selected == "" || selected == "preempt_between_contexts") begin
       directed_preempt_between_contexts();
+    end
+    if (selected == "" || selected == "ctrl_both_bits_busy") begin
+      directed_ctrl_both_bits_busy();
+    end
+    if (selected == "" || selected == "preempt_after_restore_error") begin
+      directed_preempt_after_restore_error();
+    end
+    if (selected == "" || selected == "read_and_format_errors") begin
+      directed_read_and_format_errors();
+    end
+    if (selected == "" || selected == "outstanding_bursts") begin
+      directed_outstanding_bursts();
+    end
+    if (selected == "" || selected == "base_written_twice") begin
+      directed_base_written_twice();
+    end
+    if (selected == "" || selected == "preempt_dropped") begin
+      directed_preempt_dropped();
+    end
+
+    // last, since it leaves the tile and the bases undefined
+    if (selected == "" || selected == "preempt_through_reset") begin
+      directed_preempt_through_reset();
     end
   endtask
 
@@ -3811,7 +4490,7 @@ module tilemem_tb;
       "reset_gpu":   watchdog_cycles = 80000;
       "reset_reg":   watchdog_cycles = 40000;
       "workload":    watchdog_cycles = 25000;
-      "directed":    watchdog_cycles = 100000;
+      "directed":    watchdog_cycles = 160000;
       default:       watchdog_cycles = 1000;
     endcase
     fork
