@@ -421,12 +421,34 @@ preempt_req during a CTRL save                   Joins it: one save; acknowledge
                                                  response
 preempt_req during a restore                     Waits for the restore (map load included), applies
                                                  held base writes, then drains and saves
+preempt_req during a restore that ends in        The map and skip mask are cleared, held base writes
+READ_ERR or FORMAT                               are applied, then the block drains and saves the
+                                                 tile, whose content is not defined, with a clear map.
+                                                 The save's own code replaces READ_ERR or FORMAT in
+                                                 STATUS (case preempt_after_restore_error)
 preempt_req with no valid save base              Drain, no AXI write, error NO_BASE; preempt_ack rises
                                                  within four cycles after the drain ends
+CTRL save with no valid save base                Drain, no AXI write, error NO_BASE with STATUS.done
+                                                 set; preempt_ack stays 0 (case ctrl_save_no_base)
+preempt_req held high through rst_gpu_n          After the reset the block drains and, since the reset
+                                                 cleared the base working copies, writes nothing and
+                                                 acknowledges with NO_BASE (case
+                                                 preempt_through_reset)
+preempt_req dropped before preempt_ack           Not allowed (section 4.2). The operation completes as
+                                                 a save by CTRL would: the image is written, STATUS
+                                                 gives the save's code, SAVE_SIZE is updated, and
+                                                 preempt_ack stays 0 (case preempt_dropped)
 CTRL restore with no valid restore base          Refused with error NO_BASE, and no AXI read is issued
 CTRL write while an operation runs               Dropped; error BUSY, which the operation's own
                                                  code replaces when the operation ends; the
                                                  operation goes on
+CTRL write with both bits set while an operation Dropped; error BUSY, not BAD_CMD (case
+runs                                             ctrl_both_bits_busy)
+CTRL write taken at the gpu_clk edge at which    Dropped; error BUSY. The preemption drains, saves and
+preempt_req is first seen                        acknowledges, and a restore command does not run. The
+                                                 edge is not visible at the ports: the command is
+                                                 taken after reg_req rises and before reg_ack rises
+                                                 (case preempt_meets_ctrl)
 CTRL write during a preemption save, reg_ack     Dropped; STATUS then gives the save's own code
 before the last B response                       (NONE, WRITE_SLVERR or WRITE_DECERR)
 CTRL write during a preemption save, reg_req     Dropped; error BUSY, which replaces the save's own
@@ -436,6 +458,20 @@ CTRL write during a preemption save, reg_req     Dropped; STATUS gives the save'
 before and reg_ack after the last B response     (the order is free)
 Base write while an operation runs               Held, applied at the end of the operation, before a
                                                  waiting save starts
+Two writes of one base while an operation runs   The last one is applied at the end of the operation
+                                                 (case base_written_twice)
+Write bursts of a save outstanding (one ID)      Write addresses, the directory's included, are issued
+                                                 without waiting for B responses. The save ends and
+                                                 preempt_ack rises only after the last B response
+                                                 (case outstanding_bursts)
+Read error and format error in one restore       The first error detected is reported, and later R
+                                                 beats are discarded. An error response on the
+                                                 directory beat gives READ_ERR, whatever the beat
+                                                 holds. A bad block header is detected some cycles
+                                                 after its beat arrives: an error response on that
+                                                 beat or an earlier one gives READ_ERR, and on a later
+                                                 beat either code (the order is free) (case
+                                                 read_and_format_errors)
 Base LO written, preempt_req, then HI written    The save uses the earlier complete base (or NO_BASE)
 Read request held when preempt_ack rises         Not accepted: ``bl_rd_ready`` stays 0 until
                                                  preempt_req falls. The core withdraws it at the
@@ -456,6 +492,9 @@ rst_reg_n alone during a register crossing       The gpu_clk side completes or i
 rst_gpu_n alone during a register crossing       The gpu_clk side forgets; the held request is
                                                  performed again after the reset
 ================================================ =====================================================
+
+Each row that names a case is checked by that case of the bench's directed run (``+test=directed
++case=NAME``).
 
 The three rows on a CTRL write during a preemption save compare port events with the last B response, which
 is the rising ``gpu_clk`` edge at which the save's last B transfer takes place. A rise of ``reg_req`` or
