@@ -28,6 +28,9 @@ x1-x5   (trials)     2       clock tree trials       n/a       n/a        n/a   
 c1      7977b15      2       routed                  +10.9     0          -17.5   0          0     12,056.1     c1_route
 c1e     7977b15      2       hold ECO, stopped       +10.9     0          +15.0   n/a        n/a   12,056.1     c1e_eco
 c2      3fe95b3      2       detailed route, stopped -56.6     -314.3     +3.9    0          n/a   12,056.1     c2_stopped
+c1e2    3a2945b      2       hold ECO, route 49 viol +10.8     0          +3.8    n/a        49    12,056.1     c1e2_eco
+c3      3a2945b+     2       global route trial      -33.4     -133.8     -19.6   0          n/a   12,056.1     c3_grt_trial
+r1      5850d9b      2       routed, release 1.0     +18.0     0          -21.4   0          0     12,048.3     r1_release
 ======= ============ ======= ======================= ========= ========== ======= ========== ===== ============ ======================
 
 The trial runs were made on the working tree before the commit that set ``LANES``; their figures are kept because
@@ -50,3 +53,11 @@ c1 in flow variants of their own; their figures are in their record. Run c1's sl
 flow's final report on OpenRCX extraction (hold at FF), like f01's. Run c2 stopped in detailed routing; its slack and hold are global
 route estimates after that stage's repair, and its area is c1's placement, which it shares. Run c1e stopped in the hold ECO's detailed route; its slack is
 that of c1's routed database, which it read, and its hold figure is the repair's own estimate at FF.
+
+Run c1e2 is the hold ECO stage on a copy of run c1's routed database; its slack and hold are from the flow's
+final report on OpenRCX extraction after the stage, its DRC column the router's violation count left by the
+stage, and its area is c1's at placement. Run c3 is a clock tree and global route trial on c1's placement with
+the working tree of commit 3a2945b plus the column rule (``3a2945b+``, its diff in its record); its slack and hold
+are global route estimates after that stage's repair. Run r1 is release 1.0, made from a clean checkout of commit
+5850d9b; its slack and hold are from the flow's final report on OpenRCX extraction (sign-off: setup +17.3 ps,
+hold -21.4 ps at FF).
