@@ -25,7 +25,8 @@ Step                                       Result
 ========================================== ===================================================================
 ``make signoff``: sign-off command         SIGNOFF FAIL: 26 checks pass; clocks fail; rtl and slack open on the
                                            pending list (``signoff_summary.txt``); exit 2
-``signoff run --release``                  RELEASE_VERDICT
+``signoff run --release``                  SIGNOFF FAIL: 26 checks pass; rtl, slack and clocks fail, since the
+                                           release bars take no pending row (03:18 UTC, -j 6, 37 min)
 Own clock measurement                      FAIL: save branch 440.7 ps at SS against 350 ps; macro offsets
                                            58.4 to 140.0 ps at SS, 7 of 8 outside 100 +/- 25 ps
                                            (``measure_clock.txt``)
