@@ -291,7 +291,12 @@ remain (``runs/c1_route/record.rst``): a leaf may straddle a macro column and be
 the root gates' outputs are too late for a 100 ps macro offset. Run c2 (commit 3fe95b3) kept leaves and the
 first level within one floorplan column, gave each macro its own copy of its root gate clocked from the trunk,
 and put the nets above the leaves on a double width and spacing rule; the last slowed detailed routing about
-sixfold, and the run was stopped before it routed (``runs/c2_stopped/record.rst``).
+sixfold, and the run was stopped before it routed (``runs/c2_stopped/record.rst``). Run c3 kept only the
+column rule and was judged at global route: the save branch's latest register fell from 403.4 to 390.8 ps on
+the estimate, the bank branch's rose from 353.4 to 378.0 ps (``runs/c3_grt_trial/record.rst``). Run r1
+(release 1.0, this tree on a new placement) shows the first fault again: one save leaf drives 16 lane
+registers east of the u_bank2 column and 2 west of it, which gives 440.7 ps of insertion, 163.3 ps of slew
+at TT and a port skew over the bar (``runs/r1_release/record.rst``).
 
 6.2 Power grid
 --------------
