@@ -7,6 +7,8 @@ FLOW_ROOT    := $(abspath $(FLOW_DIR)/..)
 FLOW_CONFIG  := $(FLOW_DIR)/config.mk
 FLOW_SCRIPTS := $(FLOW_DIR)/scripts
 FLOW_HOME    ?= /opt/orfs/flow
+# ORFS's own makefiles and the design configuration read it from the environment
+export FLOW_HOME
 
 LANES        ?= 2
 NUM_CORES    ?= 4
