@@ -112,10 +112,11 @@ FLOW_ECO_FILES = $(FLOW_STAMPS)/route \
                  $(wildcard $(FLOW_TECH)/margins.tcl) $(FLOW_FITTED)
 FLOW_ECO_SECTIONS = Corners and threshold voltages|Placement|Routing
 
-# FLOW_ECO = 1 puts the hold ECO stage ahead of the finishing steps. It is
-# off by default: its first run stopped in detailed routing (out of memory
-# beside another routing job), so the final results come from 5_route.odb.
-FLOW_ECO ?= 0
+# FLOW_ECO = 1 puts the hold ECO stage ahead of the finishing steps; the
+# final results then come from 5_4_eco.odb. It is on by default since run
+# r1e (this stage on release 1.0's routed database: routed clean, hold met
+# in sign-off at every corner); release 1.0 itself ran with it off.
+FLOW_ECO ?= 1
 FLOW_FINAL_INPUT = $(if $(filter 1,$(FLOW_ECO)),eco,route)
 
 FLOW_FINAL_FILES = $(FLOW_STAMPS)/$(FLOW_FINAL_INPUT) \

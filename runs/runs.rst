@@ -31,6 +31,7 @@ c2      3fe95b3      2       detailed route, stopped -56.6     -314.3     +3.9  
 c1e2    3a2945b      2       hold ECO, route 49 viol +10.8     0          +3.8    n/a        49    12,056.1     c1e2_eco
 c3      3a2945b+     2       global route trial      -33.4     -133.8     -19.6   0          n/a   12,056.1     c3_grt_trial
 r1      5850d9b      2       routed, release 1.0     +18.0     0          -21.4   0          0     12,048.3     r1_release
+r1e     f394a9f      2       hold ECO on r1, routed  +19.1     0          +1.6    n/a        0     12,048.3     r1e_eco
 ======= ============ ======= ======================= ========= ========== ======= ========== ===== ============ ======================
 
 The trial runs were made on the working tree before the commit that set ``LANES``; their figures are kept because
@@ -61,3 +62,6 @@ the working tree of commit 3a2945b plus the column rule (``3a2945b+``, its diff 
 are global route estimates after that stage's repair. Run r1 is release 1.0, made from a clean checkout of commit
 5850d9b; its slack and hold are from the flow's final report on OpenRCX extraction (sign-off: setup +17.3 ps,
 hold -21.4 ps at FF).
+Run r1e is the hold ECO stage of commit f394a9f on a copy of run r1's routed database; its slack and hold are
+from the flow's final report on OpenRCX extraction after the stage, its DRC column the router's count, and its
+area is r1's at placement.
