@@ -117,7 +117,12 @@ fourstate:
 	  echo "fourstate: $${last:-no verdict}"; \
 	  [ "$$last" = "FOURSTATE PASS" ] || { grep '^ERROR' build/fourstate/sim.log | head -n 20; exit 1; }
 
-test: test-model check-cases test-bench test-lanes fourstate
+# The hold ECO stage's route check on logs of runs r1e (clean) and c1e2
+# (49 violations), and on a log cut before its count
+test-route-check:
+	tclsh tests/eco/route_check_test.tcl
+
+test: test-model check-cases test-bench test-lanes fourstate test-route-check
 
 # ----------------------------------------------------------------------------
 # Scan

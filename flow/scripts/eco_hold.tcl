@@ -72,6 +72,7 @@ if {[env_var_exists_and_non_empty ECO_EXTRACT_SPEF]} {
 }
 
 source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] route_check.tcl]
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 
@@ -351,11 +352,7 @@ proc route_changed_nets {} {
       puts "ECO: wire of [[$iterm getNet] getName] destroyed for $pin_name (DRT-1231)"
     }
   }
-  set counts [regexp -all -inline {Number of violations = ([0-9]+)} $text]
-  if {![llength $counts]} {
-    error "eco_hold: no violation count in the detailed_route log"
-  }
-  return [lindex $counts end]
+  return [tilemem::route_violations $text]
 }
 
 set violations [route_changed_nets]
@@ -377,9 +374,7 @@ if {![design_is_routed]} {
 }
 # A route that ends with violations fails the stage (run c1e2 wrote its
 # database with 49)
-if {$violations != 0} {
-  error "eco_hold: $violations routing violations after the ECO ($drc_report)"
-}
+tilemem::require_clean_route $violations $drc_report
 
 # ----------------------------------------------------------------------------
 # Filler and supplies
