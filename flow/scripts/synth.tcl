@@ -14,11 +14,13 @@ set vt_tag      $::env(PRIMARY_VT_TAG)
 # ----------------------------------------------------------------------------
 
 # The coarse steps of synth are run here one by one so that the memory pass
-# gets -nowiden. Without it memory_share joins the parallel reads of a
-# register array into wide ports, opt_mem_widen folds the words together,
-# and memory_map names the flops after the folded word: bit 100 of
-# u_scoreboard.entry_skip[0] instead of entry_skip[25][0]. The list below is
-# synth's own coarse script for these options, in its order.
+# gets -nowiden and -nordff, which keep the RTL names of register-array flops.
+# Without -nowiden, memory_share joins the parallel reads of an array into
+# wide ports, opt_mem_widen folds the words together, and memory_map names
+# the flops after the folded word (bit 100 of u_scoreboard.entry_skip[0] for
+# entry_skip[25][0]). Without -nordff, memory_dff folds a read pointer
+# register into the read port and memory_map builds an unnamed copy of it.
+# The list below is synth's own coarse script for these options, in its order.
 synth -flatten -top $::env(DESIGN_NAME) {*}$::env(SYNTH_ARGS) -run :coarse
 
 yosys proc
@@ -36,7 +38,7 @@ opt_clean
 alumacc
 share
 opt
-memory -nomap -nowiden
+memory -nomap -nowiden -nordff
 opt_clean
 
 synth -flatten -top $::env(DESIGN_NAME) {*}$::env(SYNTH_ARGS) -run fine: \
