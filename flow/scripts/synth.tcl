@@ -20,10 +20,19 @@ set vt_tag      $::env(PRIMARY_VT_TAG)
 # the flops after the folded word (bit 100 of u_scoreboard.entry_skip[0] for
 # entry_skip[25][0]). Without -nordff, memory_dff folds a read pointer
 # register into the read port and memory_map builds an unnamed copy of it.
-# The list below is synth's own coarse script for these options, in its order.
+# The list below is synth's own coarse script for these options, in its order,
+# with the keep marks described next.
 synth -flatten -top $::env(DESIGN_NAME) {*}$::env(SYNTH_ARGS) -run :coarse
 
+# Flops are marked keep from proc until clock gating, so that opt_merge does
+# not join registers with the same inputs: each lane's own copy of the block
+# configuration and widths, the bits that repeat in multiples of one width
+# (u_packer.step_bits, u_unpacker.next_mult), and prefixes equal to a width
+# field. Sign-off's rtl check pairs every RTL register with a netlist flop,
+# and a joined register has no partner. memory_map is run here, ahead of
+# synth's fine steps, so that the flops of register arrays get the mark too.
 yosys proc
+setattr -set keep 1 t:\$*dff*
 check
 flatten
 opt_expr
@@ -40,6 +49,8 @@ share
 opt
 memory -nomap -nowiden -nordff
 opt_clean
+memory_map
+setattr -set keep 1 t:\$*dff*
 
 synth -flatten -top $::env(DESIGN_NAME) {*}$::env(SYNTH_ARGS) -run fine: \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
@@ -64,6 +75,10 @@ if { [llength $root_gates] > 0 } {
 techmap -map $scripts_dir/enable_reset_map.v t:\$_SDFFE_* t:\$_SDFFCE_*
 techmap
 opt -nosdff -nodffe
+
+# Keep marks off; unread flops are removed before clock gating
+setattr -unset keep t:\$_*DFF*
+opt_clean
 
 # Test enable tied low here; scan insertion connects it to scan_en
 clockgate -pos ICGx1_ASAP7_75t_$vt_tag ENA:CLK:GCLK -tie_lo SE \
