@@ -115,7 +115,7 @@ module tm_unpacker #(
   logic [3:0]    next_block;
   logic          next_odd;
   logic [9:0]    next_mult [1:LANES];
-  logic          next_mult_ok [1:LANES];
+  logic          next_mult_ok [2:LANES];
   logic [6:0]    next_group_offset [4];
   logic [4:0]    next_prefix [16];
   logic [63:0]   next_widths;
@@ -136,7 +136,7 @@ module tm_unpacker #(
   logic [3:0]    block_index;
   logic          block_odd;
   logic [9:0]    block_mult [1:LANES];
-  logic          block_mult_ok [1:LANES];
+  logic          block_mult_ok [2:LANES];
   logic [1:0]    block_phase;
   logic          block_first;
   logic [5:0]    first_pixel;
@@ -491,6 +491,8 @@ module tm_unpacker #(
       next_odd <= width_odd;
       for (int m = 1; m <= LANES; m++) begin
         next_mult[m] <= 10'(m) * 10'(width_effective);
+      end
+      for (int m = 2; m <= LANES; m++) begin
         next_mult_ok[m] <= (10'(m) * 10'(width_effective) <= 10'(GROUP_BITS));
       end
       for (int g = 0; g < 4; g++) begin
@@ -518,7 +520,10 @@ module tm_unpacker #(
   // A group never spans two blocks and never exceeds GROUP_BITS
   always_comb begin
     take_ok[0] = 1'b1;
-    for (int m = 1; m <= LANES; m++) begin
+    // One pixel's field is at most 255 bits (width_effective has 8 bits),
+    // under GROUP_BITS, so a group of one needs no size flag
+    take_ok[1] = block_active & (fill >= block_mult[1]) & (block_left >= 7'd1);
+    for (int m = 2; m <= LANES; m++) begin
       take_ok[m] = block_active & (fill >= block_mult[m]) & block_mult_ok[m]
                  & (block_left >= 7'(m));
     end
@@ -637,6 +642,8 @@ module tm_unpacker #(
       block_odd <= next_odd;
       for (int m = 1; m <= LANES; m++) begin
         block_mult[m] <= next_mult[m];
+      end
+      for (int m = 2; m <= LANES; m++) begin
         block_mult_ok[m] <= next_mult_ok[m];
       end
     end
