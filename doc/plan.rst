@@ -278,7 +278,10 @@ The tree is built by the flow's own scripts (``flow/scripts/cts_prepare.tcl`` an
   clock pins and 10 fF of wire behind a BUFx16f, and gates and registers are not mixed on a leaf, so that the
   balancing can pad a register leaf by the gate delay that it lacks. Each level above groups the
   buffers below it, at most 8 within 60 um, then 6 within 120 um, then 4, until the root gate drives four or
-  fewer. Every sink of a branch thus sits at the same depth.
+  fewer. Every sink of a branch thus sits at the same depth. The leaves and the two levels above them are
+  grouped within one floorplan column (between the macro columns), so only the top level, driven by the root
+  gate, crosses a column. A buffer stands at the centre of its group, except that from the second level up a
+  group whose bounding box holds the root gate is driven from beside the root gate.
 * Balancing and macro taps. The registers' latencies at SS are balanced to their 99th percentile by BUFx2
   delay cells ahead of the clock cells whose registers can all take the delay. Each macro's clock pin is
   tapped from the nearest net of its branch that leaves room for the tap (one buffer within 80 um of the
@@ -296,7 +299,12 @@ column rule and was judged at global route: the save branch's latest register fe
 the estimate, the bank branch's rose from 353.4 to 378.0 ps (``runs/c3_grt_trial/record.rst``). Run r1
 (release 1.0, this tree on a new placement) shows the first fault again: one save leaf drives 16 lane
 registers east of the u_bank2 column and 2 west of it, which gives 440.7 ps of insertion, 163.3 ps of slew
-at TT and a port skew over the bar (``runs/r1_release/record.rst``).
+at TT and a port skew over the bar (``runs/r1_release/record.rst``). Trials c4, c4c and c4d on run r1's
+placement, judged at global route, placed the upper buffers by the root gate and extended the column rule
+(``runs/c4_grt_trials/record.rst``): with both rules as stated above (c4d) every branch's latest register
+lies within 356.0 ps on the global route estimate (save 356.0 ps, bank 338.0 ps; run c1's estimate read
+about 24 ps above its extraction), setup +14.0 ps and hold at FF +3.5 ps after the repair. These rules are in
+the flow since; no full run has used them yet.
 
 6.2 Power grid
 --------------

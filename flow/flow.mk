@@ -144,7 +144,7 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place place-report check-floorplan cts route eco final stage-report
+.PHONY: synth floorplan place place-report check-floorplan cts route eco final stage-report clock-paths
 
 synth:
 	$(call flow_stage,synth,$(FLOW_SYNTH_FILES),$(FLOW_SYNTH_SECTIONS),do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_RESULTS)/1_synth.odb)
@@ -195,6 +195,15 @@ flow_stage_report = $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/stage_report.tcl \
 REPORT_STAGE ?= 4_cts
 stage-report:
 	$(call flow_stage_report,$(REPORT_STAGE))
+
+# Clock paths of a branch's latest registers, cell by cell:
+# make clock-paths REPORT_STAGE=5_1_grt CLOCK_BRANCH=save
+CLOCK_BRANCH ?= save
+CLOCK_PATHS  ?= 5
+clock-paths:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/clock_paths.tcl \
+	  RUN_LOG_NAME_STEM=$(REPORT_STAGE)_clock_paths REPORT_STAGE=$(REPORT_STAGE) \
+	  CLOCK_BRANCH=$(CLOCK_BRANCH) CLOCK_PATHS=$(CLOCK_PATHS)
 
 check-floorplan:
 	$(FLOW_CHECK_FLOORPLAN)

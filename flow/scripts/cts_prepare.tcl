@@ -172,24 +172,108 @@ detailed_placement
 # at most 8 within 60 um, then 6 within 120 um, then 4, until the root gate
 # drives 4 or fewer. Every sink of a branch thus sits at the same depth, and
 # every net is short or has few loads.
+#
+# The leaves and the two levels above them stay within one column of the
+# floorplan, between the macro columns (the stage buffers and the two bank
+# columns): in run c1 a leaf of 10 registers on both sides of a bank column
+# was routed around the column's end, 33 ps of wire delay and 106 ps of
+# slew at global route, and the save branch reached 403 ps there. Trial c4c
+# kept the first level only within a column: a level-2 net of the bank
+# branch then crossed the u_bank2 column (111.6 um HPWL, 71 ps at global
+# route). Only the top level, driven from the root gate, crosses columns.
 set leaf_limits  [dict create gate 8 register 32]
 set leaf_extent  25
 set level_limits {{8 60} {6 120} {4 1000}}
+#
+# From the second level up, a buffer whose group surrounds the root gate
+# stands beside the root gate, not at the group's centre. At the centre,
+# the upper buffers of the save branch in run c3 sent the clock of
+# registers 15 um from the root gate through a level-3 buffer 56 um south
+# of it and back: 172 um of wire on the way, and a level-3 net of 127 um
+# HPWL that took 90 ps at global route against 47 ps in the tree
+# builder's estimate, so the branch reached 390.8 ps at SS. Beside the root
+# gate, the path to every group of the level runs outward only. A group
+# that lies to one side of the root gate keeps its centre: trial c4 put
+# such groups at the nearest point of their bounding box instead, and the
+# bank branch's level-2 net from the clock centre crossed the u_rstage and
+# u_bank2 columns, 111 ps at global route.
+set anchor_level 2
+set ::column_extent [expr {120 * [$block getDbUnitsPerMicron]}]
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set dbu          [$block getDbUnitsPerMicron]
 
-# One level: a buffer for each group of points {iterm x y}, at the group's
-# centre, driving the group; returns the buffers' inputs as points
-proc tree_level {block master points limit extent prefix nets_name} {
+# Macro columns as merged x intervals of the macros' outlines
+set ::macro_columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::macro_columns [list [$box xMin] [$box xMax]]
+  }
+}
+set merged {}
+foreach column [lsort -integer -index 0 $::macro_columns] {
+  lassign $column x0 x1
+  if {[llength $merged] && $x0 <= [lindex $merged end 1]} {
+    lset merged end 1 [expr {max($x1, [lindex $merged end 1])}]
+  } else {
+    lappend merged [list $x0 $x1]
+  }
+}
+set ::macro_columns $merged
+
+# Floorplan column of a point: the number of macro columns west of it
+proc floorplan_column {x} {
+  set column 0
+  foreach interval $::macro_columns {
+    if {[lindex $interval 1] <= $x} {
+      incr column
+    }
+  }
+  return $column
+}
+
+# Groups of points split by floorplan column first where the groups are
+# small, then by halving
+proc column_groups {points limit extent column_extent} {
+  if {$extent > $column_extent} {
+    return [split_groups $points $limit $extent]
+  }
+  set columns [dict create]
+  foreach point $points {
+    dict lappend columns [floorplan_column [lindex $point 1]] $point
+  }
+  set groups {}
+  dict for {column members} $columns {
+    lappend groups {*}[split_groups $members $limit $extent]
+  }
+  return $groups
+}
+
+# One level: a buffer for each group of points {iterm x y}, driving the
+# group; returns the buffers' inputs as points. The buffer stands at the
+# group's centre, or at the anchor {x y} where one is given and lies within
+# the group's bounding box.
+proc tree_level {block master points limit extent prefix nets_name {anchor {}}} {
   upvar $nets_name nets
   set inputs {}
   set index 0
-  foreach group [split_groups $points $limit $extent] {
+  foreach group [column_groups $points $limit $extent $::column_extent] {
     set name "${prefix}_$index"
     incr index
-    set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group]))}]
+    set xs [lmap point $group {lindex $point 1}]
+    set ys [lmap point $group {lindex $point 2}]
+    lassign $anchor anchor_x anchor_y
+    if {[llength $anchor]
+        && $anchor_x >= [tcl::mathfunc::min {*}$xs] && $anchor_x <= [tcl::mathfunc::max {*}$xs]
+        && $anchor_y >= [tcl::mathfunc::min {*}$ys] && $anchor_y <= [tcl::mathfunc::max {*}$ys]} {
+      set x $anchor_x
+      set y $anchor_y
+    } else {
+      set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $group]))}]
+    }
     set buffer [odb::dbInst_create $block $master $name]
+    dict set ::tree_targets $name [list $x $y]
     set output [odb::dbNet_create $block "${name}_clk"]
     $output setSigType CLOCK
     [$buffer findITerm Y] connect $output
@@ -209,6 +293,7 @@ proc tree_level {block master points limit extent prefix nets_name} {
 }
 
 set tree_nets {}
+set ::tree_targets [dict create]
 foreach gate $root_gates {
   set output [[$gate findITerm GCLK] getNet]
   set sinks [dict create gate {} register {}]
@@ -232,7 +317,8 @@ foreach gate $root_gates {
   set depth 1
   while {[llength $nodes] > 4} {
     lassign [lindex $level_limits [expr {min($level, [llength $level_limits]) - 1}]] limit extent
-    set nodes [tree_level $block $trunk_master $nodes $limit [expr {$extent * $dbu}] "${prefix}_$level" nets]
+    set anchor [expr {$level >= $anchor_level ? [tilemem::centre $gate] : {}}]
+    set nodes [tree_level $block $trunk_master $nodes $limit [expr {$extent * $dbu}] "${prefix}_$level" nets $anchor]
     incr level
     incr depth
   }
@@ -246,6 +332,21 @@ foreach gate $root_gates {
 }
 global_connect
 detailed_placement
+
+# Distance from each tree buffer's chosen spot to where legalization put it
+set largest 0.0
+set moved 0
+dict for {name target} $::tree_targets {
+  lassign [tilemem::centre [$block findInst $name]] x y
+  lassign $target target_x target_y
+  set distance [expr {(abs($x - $target_x) + abs($y - $target_y)) / double($dbu)}]
+  set largest [expr {max($largest, $distance)}]
+  if {$distance > 5.0} {
+    incr moved
+  }
+}
+puts [format "Tree buffers: %d of %d moved over 5 um by legalization, largest %.1f um" \
+  $moved [dict size $::tree_targets] $largest]
 
 # ----------------------------------------------------------------------------
 # Tree settings
