@@ -13,9 +13,11 @@ REPORT_STAGE=5_1_grt`` and ``make clock-paths REPORT_STAGE=5_1_grt CLOCK_BRANCH=
 detail. The starting point is the column rule of run c3 (leaves and the first level within one floorplan
 column) on the flow of commit 350022a. Trial c4d's version of ``flow/scripts/cts_prepare.tcl`` is the one
 committed with this record; c4 and c4c were earlier versions of the same change, described below. A fourth
-trial, c4e, added a buffer at the clock centre driving the five root gates from the port; its clock tree
-stage read registers up to 406.3 ps at SS on placement estimates (c4d: 339.7 ps) and it was stopped before
-global route and not kept.
+trial, c4e, added a buffer at the clock centre driving the five root gates from the port; the latency
+balancing of its clock tree stage read registers up to 406.3 ps at SS on placement estimates (c4d: 339.7 ps),
+and it was stopped there and not kept. The tree builder's log lists 6 sinks on its gpu_clk tree for macros
+and gates, 10 without the buffer, so the buffer was clocked through the tree builder's own tree like the root
+gates before it; where the added delay came from was not traced further.
 
 1. The cause read before the trials
 ===================================
