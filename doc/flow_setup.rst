@@ -160,13 +160,16 @@ registers' paths, which global route reads long), against 19 in f01, so the firs
 not met; every stage was within its margin. The margins it derives (place 85 ps, cts 60 ps, grt 20 ps) would be
 judged by the run after it, and are not installed.
 
-Run r1 (release 1.0, the final run) is the second run with the fit installed, and its record
-(``runs/r1_release/correlation.txt``) is the correlation record that the next blocks take over: 2 of the 200
-paths more than 5% apart (ratios 0.952 to 1.062, mean absolute error 1.45%; the worst is the path to
-preempt_ack), so the first correlation result is still not met; every stage was within its margin, so the
-second is met. It judges c1's derived margins too: its optimism (place -11.1 ps, cts -40.6 ps, grt -10.6 ps)
-lies within 85, 60 and 20 ps. The margins that r1 derives (place 85 ps, cts 75 ps, grt 35 ps) are not installed.
-The table below is from run r1's record.
+Run r1 (release 1.0) is the second run with the fit installed (``runs/r1_release/correlation.txt``): 2 of the
+200 paths more than 5% apart (ratios 0.952 to 1.062); its optimism (place -11.1 ps, cts -40.6 ps, grt -10.6 ps)
+lies within c1's derived margins of 85, 60 and 20 ps.
+
+Run r2 (release 1.1, the final run) is the third, and its record (``runs/r2_release/correlation.txt``) is the
+correlation record that the next blocks take over: 1 of the 200 paths more than 5% apart (ratios 0.955 to 1.060,
+mean absolute error 1.39%; the worst is the path to preempt_ack), so the first correlation result is still not
+met; every stage was within its margin (place -12.2 ps, cts -41.7 ps, grt -11.7 ps), so the second is met. The
+margins that r2 derives (place 90 ps, cts 80 ps, grt 30 ps) are not installed. The table below is from run r2's
+record.
 
 .. include:: flow_setup_figures.rst
    :start-after: .. begin margins

@@ -32,6 +32,7 @@ c1e2    3a2945b      2       hold ECO, route 49 viol +10.8     0          +3.8  
 c3      3a2945b+     2       global route trial      -33.4     -133.8     -19.6   0          n/a   12,056.1     c3_grt_trial
 r1      5850d9b      2       routed, release 1.0     +18.0     0          -21.4   0          0     12,048.3     r1_release
 r1e     f394a9f      2       hold ECO on r1, routed  +19.1     0          +1.6    n/a        0     12,048.3     r1e_eco
+r2      5a01ac8      2       routed, release 1.1     +19.1     0          +1.6    0          0     12,048.3     r2_release
 c4      350022a+     2       global route trial      -9.2      -14.2      +6.2    0          n/a   12,048.3     c4_grt_trials
 c4c     350022a+     2       global route trial      +26.7     0          -24.2   0          n/a   12,048.3     c4_grt_trials
 c4d     6f9a4f1      2       global route trial      +14.0     0          +3.5    0          n/a   12,048.3     c4_grt_trials
@@ -75,3 +76,7 @@ commit 350022a (``350022a+``), c4d on the tree committed in 6f9a4f1, c4e on that
 added (stopped in its clock tree stage, once the latency balancing had read registers up to 406.3 ps at SS
 on placement estimates). Their slack and hold
 are global route estimates after that stage's repair, and their area is r1's at placement.
+
+Run r2 is release 1.1, made from a clean checkout of commit 5a01ac8 with the hold ECO stage on; its slack and
+hold are from the flow's final report on OpenRCX extraction after the stage (sign-off: setup +18.6 ps, hold
++1.2 ps), its DRC column the router's count after the stage, and its area is at placement, which equals r1's.
