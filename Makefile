@@ -46,11 +46,13 @@ test-model:
 cases:
 	$(PYTHON) model/gen_cases.py
 
-# The committed cases must equal what the generator writes now
+# The committed cases must equal what the generator writes now; tests/cases/model
+# (broken protocol models) and tests/cases/eco (route logs of runs) are
+# written by hand, not by the generator
 check-cases:
 	rm -rf build/cases && mkdir -p build/cases
 	$(PYTHON) model/gen_cases.py build/cases
-	diff -r -x '.*' -x model tests/cases build/cases
+	diff -r -x '.*' -x model -x eco tests/cases build/cases
 
 # ----------------------------------------------------------------------------
 # Protocol models
