@@ -35,7 +35,7 @@ r1e     f394a9f      2       hold ECO on r1, routed  +19.1     0          +1.6  
 r2      5a01ac8      2       routed, release 1.1     +19.1     0          +1.6    0          0     12,048.3     r2_release
 c4      350022a+     2       global route trial      -9.2      -14.2      +6.2    0          n/a   12,048.3     c4_grt_trials
 c4c     350022a+     2       global route trial      +26.7     0          -24.2   0          n/a   12,048.3     c4_grt_trials
-c4d     6f9a4f1      2       global route trial      +14.0     0          +3.5    0          n/a   12,048.3     c4_grt_trials
+c4d     6f9a4f1      2       routed, no hold ECO     +11.3     0          -6.4    0          0     12,048.3     c4_grt_trials
 c4e     6f9a4f1+     2       clock tree, stopped     n/a       n/a        n/a     n/a        n/a   12,048.3     c4_grt_trials
 ======= ============ ======= ======================= ========= ========== ======= ========== ===== ============ ======================
 
@@ -75,7 +75,9 @@ Runs c4, c4c, c4d and c4e are clock tree trials on run r1's placement: c4 and c4
 commit 350022a (``350022a+``), c4d on the tree committed in 6f9a4f1, c4e on that tree with a trunk buffer
 added (stopped in its clock tree stage, once the latency balancing had read registers up to 406.3 ps at SS
 on placement estimates). Their slack and hold
-are global route estimates after that stage's repair, and their area is r1's at placement.
+are global route estimates after that stage's repair, except c4d's, which was then routed in detail without the
+hold ECO stage: its slack and hold are from the flow's final report on OpenRCX extraction (global route
+estimate: setup +14.0 ps, hold +3.5 ps at FF), its DRC column the router's count. Their area is r1's at placement.
 
 Run r2 is release 1.1, made from a clean checkout of commit 5a01ac8 with the hold ECO stage on; its slack and
 hold are from the flow's final report on OpenRCX extraction after the stage (sign-off: setup +18.6 ps, hold

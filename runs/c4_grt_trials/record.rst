@@ -88,4 +88,35 @@ and the clock paths of the latest registers (``NAME_5_1_grt_clock_paths_BRANCH.t
   extraction, but no trial was routed, and the limit applies to extraction. The macro offsets are not
   addressed by these trials (36.7 to 98.4 ps against 100 +/- 25 ps).
 
-c4d's rules are committed for the next full run.
+5. Trial c4d routed
+===================
+
+Trial c4d was then routed in detail, without the hold ECO stage (ORFS ``do-5_2_route do-5_3_fillcell
+do-5_route`` at 8 threads, 0 violations; ``make -o route final FLOW_VARIANT=c4d FLOW_ECO=0``), measured by
+``make clock-measure`` and judged by the sign-off command's clocks and slack checks (``signoff run
+signoff/tilemem.toml -D variant=c4d --only clocks,slack``). The excerpts are ``c4d_6_final_summary.txt``,
+``c4d_measure_clock_func.txt``, ``c4d_6_final_clock_paths_save.txt`` and ``c4d_signoff_clocks_slack.txt``.
+
+========================================== ===================================================================
+Figure (OpenRCX extraction)                c4d routed (release 1.1, run r2, for comparison)
+========================================== ===================================================================
+Clock insertion at SS                      save 350.4 ps on one register (over 350 ps by 0.4 ps; the next
+                                           349.9 ps), bank 319.4 ps, others within 324.3 ps (r2: save 442.6 ps)
+Clock-pin slew at TT (sign-off)            met in both modes (r2: 2 pins at 165.2 ps)
+Port skew at SS (sign-off)                 47.7 ps against 47.2 ps, 5 of 2,895 port registers over; met at TT
+                                           and FF (r2: 59.8 ps, 46 over)
+Macro clock offsets at SS                  32.6 to 92.4 ps, 5 of 8 outside 100 +/- 25 ps (r2: 58.6 to
+                                           140.4 ps, 7 outside)
+Setup at SS (sign-off)                     met, +10.9 ps (r2: +18.6 ps)
+Hold (sign-off, no hold ECO stage)         -22.2 ps at FF on 20 endpoints, -12.5 ps at TT on 5, -8.3 ps at SS
+                                           on 6, all from scan_in ports into SI pins
+========================================== ===================================================================
+
+The column rule on two levels removed the leaves and nets that ran round a macro column: no clock pin is over
+the slew bar, and the save branch's latest register fell from 442.6 to 350.4 ps. Its clock still passes the
+level-3 net of the save branch (152.5 um HPWL from x 91.6 to the bank channel, across the u_bank2 column; 80 ps
+from that buffer's output to the next cell's), which the next change should split at the column. The early
+port registers (``u_scoreboard.skip_last``, 248.8 ps against a mean of 296.5 ps) set the port skew. The rules
+are in the flow since commit 6f9a4f1; a full run with the hold ECO stage and the new synthesis has not been
+made.
+

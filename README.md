@@ -23,8 +23,9 @@ Commits after the release change what the next run builds; no full run has used 
   (commits 92c57a6 to fa60d6e). Sign-off's rtl check on the synthesized netlist then passes every item; the rtl
   rows are off the pending list.
 - The clock tree keeps its leaves and the two levels above them within one floorplan column (commit 6f9a4f1).
-  Trial c4d on r2's placement, judged at global route: every branch within 356.0 ps at SS (save 356.0 ps, bank
-  338.0 ps), setup +14.0 ps, hold +3.5 ps at FF (`runs/c4_grt_trials`).
+  Trial c4d, this tree on r2's placement, routed without the hold ECO stage and extracted: insertion 350.4 ps at
+  SS on one register (0.4 ps over; r2 442.6 ps), clock-pin slew met, port skew 47.7 ps against 47.2 ps on 5
+  port registers (r2 59.8 ps on 46), setup +10.9 ps (`runs/c4_grt_trials`).
 - The hold ECO stage's route check is in its own file with a test on three route logs (commit 350022a).
 
 ## Targets and results
@@ -41,11 +42,11 @@ sign-off at the release commit.
 | Quad read latency | 5 cycles | 4 cycles | same in all | bench, `quad_read_cycles` |
 | Setup at SS, routed and extracted | met | met, +18.6 ps | r1 +17.3 ps, c1 +18.0 ps | sign-off `slack` |
 | Hold at FF, TT and SS, routed and extracted | met | met, worst +1.2 ps (hold ECO stage: 250 cells, route clean) | r1 (release 1.0, no ECO): -21.4 ps at FF on 96 endpoints | sign-off `slack` |
-| Port skew, 5% of the period | 47.2 ps | 59.8 ps at SS (46 of 2,895 port registers over) | c1 met | sign-off `clocks` |
-| Clock-pin slew at TT | 60 ps | 2 of 16,361 pins over (165.2 ps) | c1: 3 pins over (87.4 ps) | sign-off `clocks` |
+| Port skew, 5% of the period | 47.2 ps | 59.8 ps at SS (46 of 2,895 port registers over) | c1 met; trial c4d 47.7 ps (5 over) | sign-off `clocks` |
+| Clock-pin slew at TT | 60 ps | 2 of 16,361 pins over (165.2 ps) | c1: 3 pins over (87.4 ps); trial c4d met | sign-off `clocks` |
 | Slew, capacitance, fan-out in both modes | clean | clean | clean in c1, r1 | sign-off `electrical` |
-| Clock insertion delay at SS | 350 ps | 442.6 ps (save); other branches within 341.8 ps | c1 379.2 ps; trial c4d 356.0 ps on its global route estimate | `make clock-measure`, `runs/c4_grt_trials` |
-| Macro clock offset at SS | 100 +/- 25 ps | 58.6 to 140.4 ps | c1 58.3 to 111.8 ps | `make clock-measure` |
+| Clock insertion delay at SS | 350 ps | 442.6 ps (save); other branches within 341.8 ps | c1 379.2 ps; trial c4d 350.4 ps (one register over) | `make clock-measure`, `runs/c4_grt_trials` |
+| Macro clock offset at SS | 100 +/- 25 ps | 58.6 to 140.4 ps | c1 58.3 to 111.8 ps; trial c4d 32.6 to 92.4 ps | `make clock-measure` |
 | Flops behind a clock gate | 95% at least | 99.85% | 99.85% in c1 | `make measure` |
 | Placed standard cells | corrected to the frozen RTL's count (plan, section 9) | 85,945 in the final netlist, 250 of them from the hold ECO stage; 77,265 placed (run r1, whose placement r2 repeats) | c1 77,359 placed | final netlist, `make cell-split` on r1 |
 | Utilization | 54% | 57.65% routed | c1 57.43% | `make measure` |
@@ -91,11 +92,12 @@ Open, each with its best figure, cause and the attempts made:
   (own bottom-up trees, best routed: 379.2 ps); run c2 (leaves within one floorplan column, a double width rule
   and a gate copy per macro: offsets 83 to 131 ps on estimates, stopped in detailed routing, which the wide rule
   slowed about sixfold; `runs/c2_stopped`); run c3 (the column rule alone, global route: save 390.8 ps, bank
-  378.0 ps); trials c4, c4c, c4d (upper buffers by the root gate, the column rule on two levels; c4d at global
-  route: every branch within 356.0 ps, setup +14.0 ps, hold +3.5 ps; `runs/c4_grt_trials`), whose rules are in
-  the flow since commit 6f9a4f1 but not yet in a full run; trial c4e (a trunk buffer to the root gates,
-  406.3 ps on estimates, not kept). The macro offsets have no fix in the flow yet; run c2's gate copies are the
-  best attempt.
+  378.0 ps); trials c4, c4c, c4d (upper buffers by the root gate, the column rule on two levels;
+  `runs/c4_grt_trials`); trial c4e (a trunk buffer to the root gates, 406.3 ps on estimates, not kept). Best:
+  c4d, routed without the hold ECO stage: 350.4 ps on one register whose clock passes a level-3 net across the
+  u_bank2 column, slew met, port skew 47.7 ps on 5 early port registers, setup +10.9 ps. Its rules are in the
+  flow since commit 6f9a4f1, not yet in a full run. The macro offsets have no fix in the flow yet (c4d: 32.6 to
+  92.4 ps); run c2's gate copies are the best attempt.
 - RTL against the final netlist (open in release 1.1): 189 RTL registers without a partner, so 2 outputs and
   1,973 next states in their fan-out are reported as differing; equivalence and gate-level simulation pass. Cause,
   from a yosys trace: opt_merge joins registers with the same inputs, the memory pass folds a read pointer into
@@ -112,8 +114,9 @@ Open, each with its best figure, cause and the attempts made:
   restore saves a tile with an all-zero map, and the save's status code replaces the restore's READ_ERR or
   FORMAT in STATUS, so software no longer sees the restore's error. The requirements do not decide this.
 - The scan chains are stitched by location after placement and not reordered by clock leaf after the tree.
-- The pending list at the head names run r2's figures for the clock rows; the next full run, with the new
-  clock tree, may pass items under them, and the command then asks for the row to be removed.
+- The pending list at the head is written for the head's flow, not for release 1.1: the slew row is gone (met
+  on c4d) and the clock rows name c4d's figures; no full run at the head has been made, so a row may still
+  meet an item that passes, and the command then asks for the row to be removed.
 
 The own measurement scripts fail `make signoff` on these misses: the clock measurement on the insertion and
 the offsets, the correlation script on the one path. Each was seen to fail on a bad input (records of f01 and
