@@ -303,8 +303,10 @@ at TT and a port skew over the bar (``runs/r1_release/record.rst``). Trials c4, 
 placement, judged at global route, placed the upper buffers by the root gate and extended the column rule
 (``runs/c4_grt_trials/record.rst``): with both rules as stated above (c4d) every branch's latest register
 lies within 356.0 ps on the global route estimate (save 356.0 ps, bank 338.0 ps; run c1's estimate read
-about 24 ps above its extraction), setup +14.0 ps and hold at FF +3.5 ps after the repair. These rules are in
-the flow since; no full run has used them yet.
+about 24 ps above its extraction), setup +14.0 ps and hold at FF +3.5 ps after the repair. Routed without the
+hold ECO stage and extracted, c4d reads 350.4 ps on its latest save register (0.4 ps over the limit, through a
+level-3 net across the u_bank2 column), no clock pin over the slew bar and a port skew of 47.7 ps against
+47.2 ps. These rules are in the flow since; no full run with the hold ECO stage has used them yet.
 
 6.2 Power grid
 --------------
