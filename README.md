@@ -31,8 +31,8 @@ Commits after the release change what the next run builds; no full run has used 
 ## Targets and results
 
 Each figure names its run; runs and their commits are listed in `runs/runs.rst`, and each run's record is in its
-folder under `runs/`. Run r2 is release 1.1 (commit 5a01ac8); run c1 (flow of commit 7977b15) is the earlier
-full run with the best clock tree, given where it differs. Bench, coverage and mutant figures come from run r2's
+folder under `runs/`. Run r2 is release 1.1 (commit 5a01ac8); run c1 (flow of commit 7977b15) is an earlier
+full run, and trial c4d (commit 6f9a4f1) the routed trial of the current clock tree, given where they differ. Bench, coverage and mutant figures come from run r2's
 sign-off at the release commit.
 
 | Target | Limit | Release 1.1, run r2 | Other runs | Source |
