@@ -663,6 +663,9 @@ cells was made before synthesis and is replaced by the counts of the frozen RTL 
 standard cells, 76,500 placed and 87,300 after clock tree and routing, at ``LANES`` = 2 (run f01, sections 9.1
 and 9.2). The die of section 5.1
 is sized from the synthesized area and needs no change. No function was added or removed to reach a size.
+Since commit fa60d6e the synthesis keeps registers with the same inputs apart, so that each RTL register has
+its own flop, and the unpacker has no constant size flags: the synthesized netlist has 75,171 standard cells and
+16,537 flops (74,875 and 16,361 in release 1.1, run r2); the table below is from the frozen RTL.
 
 9.1 Cells per unit
 ------------------
