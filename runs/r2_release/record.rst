@@ -25,12 +25,10 @@ Step                                       Result
 ========================================== ===================================================================
 ``make signoff``: sign-off command         SIGNOFF OPEN: 27 checks pass; rtl and clocks open, every failing
                                            item under a row of the pending list (``signoff_summary.txt``)
-Release bars (``signoff run --release``)   not run on r2 itself. Run r1e (the hold ECO stage of commit
-                                           f394a9f on a copy of run r1's routed database) has a final netlist
-                                           byte-identical to r2's (same MD5 of ``6_final.v``) and the same
-                                           flow figures (``6_final_summary.txt``, ``5_4_eco_repair.txt``);
-                                           ``signoff run --release -j 5`` on r1e ended SIGNOFF FAIL: 27 pass,
-                                           rtl and clocks fail, as the release bars take no pending row
+``signoff run --release -j 10``            SIGNOFF FAIL: 27 checks pass; rtl and clocks fail, as the release
+                                           bars take no pending row (24 min, in the same clone after the run;
+                                           ``signoff_release_summary.txt``). Run r1e, whose final netlist is
+                                           byte-identical to r2's, gave the same verdict
 Own clock measurement                      FAIL: save branch 442.6 ps at SS against 350 ps; macro offsets
                                            58.6 to 140.4 ps at SS, 7 of 8 outside 100 +/- 25 ps
                                            (``measure_clock.txt``)

@@ -14,9 +14,9 @@ checkout of that commit with an empty build folder (run r2, 205 minutes) took th
 to a filled GDS and ended in **SIGNOFF OPEN**: 27 checks pass (slack with setup +18.6 ps and hold +1.2 ps at every
 corner, DRC, LVS, routing, IR drop, power, equivalence, gate-level simulation, electrical, crossings, goals and
 the rest); rtl and clocks are open, every failing item under a row of `signoff/pending`. The own clock
-measurement and correlation record fail on the misses listed below, so `make signoff` exits 2. The release bars
-(`signoff run --release`) were run on run r1e, whose final netlist is byte-identical to r2's: **SIGNOFF FAIL**,
-rtl and clocks. Record in `runs/r2_release`.
+measurement and correlation record fail on the misses listed below, so `make signoff` exits 2. `signoff run --release`
+on its result: **SIGNOFF FAIL** (the same 27 pass; rtl and clocks fail, as the release bars take no pending
+row). Record in `runs/r2_release`.
 
 Commits after the release change what the next run builds; no full run has used them yet:
 - Synthesis keeps registers apart until clock gating, and the unpacker's two constant size flags are gone
