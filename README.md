@@ -153,7 +153,8 @@ Verilator, Icarus Verilog, KLayout and Python 3; `make model` installs Debian's 
 
 Release 1.1 was made as `make signoff NUM_CORES=8 JOBS=10` on a clean clone of commit 5a01ac8 with an empty
 build folder (205 minutes: the flow 155 minutes, of it detailed routing 50 and the hold ECO stage's route 44,
-then the sign-off command and the own measurements); `runs/r2_release/record.rst` holds the verdict. Release 1.0
+then the sign-off command and the own measurements), followed by `signoff run signoff/tilemem.toml --release` in
+the same clone (24 minutes at -j 10); `runs/r2_release/record.rst` holds both verdicts. Release 1.0
 (commit 5850d9b, run r1, `runs/r1_release`) ended SIGNOFF FAIL. Commits after 5a01ac8 change the synthesis, the
 unpacker RTL, the clock tree, the ECO stage's route check, the records and the documents; the hand-off views and
 `doc/integration.rst` are built from run c1.
