@@ -204,6 +204,20 @@ namespace eval tilemem {
 
 namespace eval tilemem {
 
+  # Root clock gate of a branch
+  proc is_root_gate {inst} {
+    variable branches
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    foreach branch $branches {
+      if {[string match "u_cg_$branch.*" [$inst getName]]} {
+        return 1
+      }
+    }
+    return 0
+  }
+
   # Clock cell output net: a gate's GCLK or a buffer's or inverter's Y
   proc clock_cell_output {inst} {
     set master [[$inst getMaster] getName]
@@ -259,6 +273,14 @@ namespace eval tilemem {
   # percentile of the register latencies at SS. Two rounds; the second
   # corrects what the first's delay cells were off by. estimate is the
   # command that updates the parasitics after each change.
+  #
+  # A root gate's input is never padded: its padding goes to the cells its
+  # output drives. The macro clock taps hang on the root gate's output, and
+  # padding ahead of the gate delays them with the registers. In trial c4d
+  # the bank and restore root gates took 38 and 48 ps of padding at their
+  # inputs, their outputs came at 192 and 197 ps at SS, and no tap of those
+  # branches could reach its target 100 ps ahead of the interface
+  # registers (about 220 ps).
   proc balance_latency {estimate prefix} {
     set block [ord::get_db_block]
     set balance_cell BUFx2_ASAP7_75t_R
@@ -288,12 +310,14 @@ namespace eval tilemem {
         set root [[$block findBTerm $port] getNet]
         net_need $root $target $latencies needs
 
-        # Each clock cell takes what its output net can take beyond its input net
+        # Each clock cell takes what its output net can take beyond the
+        # padding already above it; bases holds that padding by net
+        set bases [dict create [$root getName] [expr {max([dict get $needs [$root getName]], 0.0)}]]
         set queue [list $root]
         while {[llength $queue]} {
           set net [lindex $queue 0]
           set queue [lrange $queue 1 end]
-          set base [expr {max([dict get $needs [$net getName]], 0.0)}]
+          set base [dict get $bases [$net getName]]
           foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
               continue
@@ -306,6 +330,11 @@ namespace eval tilemem {
             lappend queue $output
             # A net with no register below it (a macro clock tap) needs nothing
             set need [dict get $needs [$output getName]]
+            if {[is_root_gate $inst]} {
+              dict set bases [$output getName] $base
+              continue
+            }
+            dict set bases [$output getName] [expr {max($need, 0.0)}]
             if {$need >= 1e29} {
               continue
             }

@@ -292,10 +292,52 @@ proc tree_level {block master points limit extent prefix nets_name {anchor {}}} 
   return $inputs
 }
 
-set tree_nets {}
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+
+# The gpu_clk port drives one buffer at the clock centre, beside the root
+# gates, and that buffer drives the five root gates and a second buffer for
+# the registers and gates that no root gate clocks (the always-on sinks).
+# The second buffer's tree is built below like a branch. Left to the tree
+# builder, the port's net took a tree to the centre of all its sinks, root
+# gates and always-on sinks together: in trial t2 it ran from the port at
+# the west edge 60 um south to (49.6, 65.5) and back north, and the save
+# root gate's clock pin came at about 100 ps at SS.
+set port_net     [[$block findBTerm gpu_clk] getNet]
+set trunk_x      [tcl::mathfunc::min {*}[lmap gate $root_gates {lindex [tilemem::centre $gate] 0}]]
+set trunk_y      [lindex [tilemem::centre [lindex $root_gates 0]] 1]
+set trunk        [odb::dbInst_create $block $trunk_master clock_trunk]
+set trunk_net    [odb::dbNet_create $block clock_trunk_clk]
+set always_on    [odb::dbInst_create $block $trunk_master clock_always_on]
+set always_net   [odb::dbNet_create $block clock_always_on_clk]
+$trunk_net setSigType CLOCK
+$always_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  $iterm disconnect
+  if {$inst in $root_gates} {
+    $iterm connect $trunk_net
+  } else {
+    $iterm connect $always_net
+  }
+}
+[$trunk findITerm A] connect $port_net
+[$trunk findITerm Y] connect $trunk_net
+[$always_on findITerm A] connect $trunk_net
+[$always_on findITerm Y] connect $always_net
+foreach buffer [list $trunk $always_on] {
+  $buffer setLocation [expr {$trunk_x - round(2.0 * $dbu)}] $trunk_y
+  $buffer setPlacementStatus PLACED
+}
+
+set tree_nets [list [$port_net getName] [$trunk_net getName]]
 set ::tree_targets [dict create]
-foreach gate $root_gates {
-  set output [[$gate findITerm GCLK] getNet]
+foreach gate [concat $root_gates [list $always_on]] {
+  set output [tilemem::clock_cell_output $gate]
   set sinks [dict create gate {} register {}]
   foreach iterm [$output getITerms] {
     if {![$iterm isInputSignal]} {
@@ -347,6 +389,17 @@ dict for {name target} $::tree_targets {
 }
 puts [format "Tree buffers: %d of %d moved over 5 um by legalization, largest %.1f um" \
   $moved [dict size $::tree_targets] $largest]
+
+# The root gates are fixed again at the clock centre. The tree builder moves
+# a clock gate that is not fixed to the centre of the loads on its output
+# net, and clones it where those loads lie far apart: in trial t1 it moved
+# the root gates 30 to 60 um from the clock centre towards their branches'
+# top buffers, its own tree from the port then took three levels to reach
+# them, and the render root gate's clock pin came at 153 ps at SS. Trials
+# c4c and c4d saw the same moves without their cause.
+foreach gate $root_gates {
+  $gate setPlacementStatus FIRM
+}
 
 # ----------------------------------------------------------------------------
 # Tree settings
