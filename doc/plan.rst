@@ -263,12 +263,13 @@ so the macros' 50 ps hold requirement holds at FF, where the offset shrinks to a
 room for one delay cell per macro input for what remains. The staging macros are clocked from their drivers'
 branch.
 
-The tree is built by the flow's own scripts (``flow/scripts/cts_prepare.tcl`` and ``cts.tcl``) in four parts:
+The tree is built by the flow's own scripts (``flow/scripts/cts_prepare.tcl`` and ``cts.tcl``) in five parts:
 
-* Trunk. The tree builder buffers ``gpu_clk`` and ``reg_clk`` from their ports to the five root gates and the
-  registers that no gate stops. Nothing below a root gate is left to it: in run f01 it clustered fine gates in
-  fours over up to 168 um and stopped its H-tree at 15 sinks, which left one net of the bank branch spanning
-  100 um and 115 ps slower at global route than in its own estimate.
+* Trunk. The ``gpu_clk`` port drives one BUFx16f at the clock centre, beside the root gates; it drives the five
+  root gates and a second BUFx16f for the registers and gates that no root gate clocks (the always-on
+  sinks), whose tree is built like a branch below. The root gates are fixed there before the tree builder
+  runs, since it moves a clock gate that is not fixed to the centre of its output net's loads
+  (``runs/t1_trunk_trials/record.rst``). The tree builder buffers only ``reg_clk``.
 * Fine gates. Each fine clock gate is split into ICGx5 copies on the same enable, one for each group of at
   most 16 registers within 20 um, placed at the group's centre; a copy drives its registers directly. The group
   size is chosen for an ICGx5, which drives about 10 fF of clock pins and 12 fF of wire in such a group, against
@@ -280,33 +281,33 @@ The tree is built by the flow's own scripts (``flow/scripts/cts_prepare.tcl`` an
   buffers below it, at most 8 within 60 um, then 6 within 120 um, then 4, until the root gate drives four or
   fewer. Every sink of a branch thus sits at the same depth. The leaves and the two levels above them are
   grouped within one floorplan column (between the macro columns), so only the top level, driven by the root
-  gate, crosses a column. A buffer stands at the centre of its group, except that from the second level up a
-  group whose bounding box holds the root gate is driven from beside the root gate.
-* Balancing and macro taps. The registers' latencies at SS are balanced to their 99th percentile by BUFx2
-  delay cells ahead of the clock cells whose registers can all take the delay. Each macro's clock pin is
-  tapped from the nearest net of its branch that leaves room for the tap (one buffer within 80 um of the
-  net's driver, a pair beyond), with delay cells ahead of the tap towards about 100 ps before the mean
-  latency of the macro's interface registers; where no net is early enough, the root gate's output serves.
+  gate, crosses a column. A leaf or first-level buffer stands at the centre of its group; from the second level
+  up a buffer stands at the point of its group's bounding box nearest to the root gate, so that the clock runs
+  outward only.
+* Balancing. The registers' latencies at SS are balanced by BUFx2 delay cells ahead of the clock cells whose
+  registers can all take the delay, to their 99th percentile or 300 ps, whichever is higher; the part above
+  the percentile goes ahead of the root gates and the always-on buffer, never ahead of the trunk buffer.
+* Macro taps. Each macro is clocked through a copy of its branch's root gate at the clock centre (same enable
+  and scan enable, clocked from the trunk ahead of the balancing delay cells) and a chain of BUFx16f about
+  every 60 um to a buffer outside the halo beside the macro pin, with delay cells ahead of the copy towards
+  100 ps before the mean latency of the macro's interface registers. The farthest macros, about 155 um from
+  the clock centre, are reached at about 180 ps at SS, hence the 300 ps floor of the balancing.
 
 The clock buffers are SLVT (BUFx16f and BUFx12f), as are the root gates and the gate copies; the delay cells
-are RVT. The figures of each run are in its record under ``runs/``. Run c1 built this tree; two of its faults
-remain (``runs/c1_route/record.rst``): a leaf may straddle a macro column and be routed around its end, and
-the root gates' outputs are too late for a 100 ps macro offset. Run c2 (commit 3fe95b3) kept leaves and the
-first level within one floorplan column, gave each macro its own copy of its root gate clocked from the trunk,
-and put the nets above the leaves on a double width and spacing rule; the last slowed detailed routing about
-sixfold, and the run was stopped before it routed (``runs/c2_stopped/record.rst``). Run c3 kept only the
-column rule and was judged at global route: the save branch's latest register fell from 403.4 to 390.8 ps on
-the estimate, the bank branch's rose from 353.4 to 378.0 ps (``runs/c3_grt_trial/record.rst``). Run r1
-(release 1.0, this tree on a new placement) shows the first fault again: one save leaf drives 16 lane
-registers east of the u_bank2 column and 2 west of it, which gives 440.7 ps of insertion, 163.3 ps of slew
-at TT and a port skew over the bar (``runs/r1_release/record.rst``). Trials c4, c4c and c4d on run r1's
-placement, judged at global route, placed the upper buffers by the root gate and extended the column rule
-(``runs/c4_grt_trials/record.rst``): with both rules as stated above (c4d) every branch's latest register
-lies within 356.0 ps on the global route estimate (save 356.0 ps, bank 338.0 ps; run c1's estimate read
-about 24 ps above its extraction), setup +14.0 ps and hold at FF +3.5 ps after the repair. Routed without the
-hold ECO stage and extracted, c4d reads 350.4 ps on its latest save register (0.4 ps over the limit, through a
-level-3 net across the u_bank2 column), no clock pin over the slew bar and a port skew of 47.7 ps against
-47.2 ps. These rules are in the flow since; no full run with the hold ECO stage has used them yet.
+are RVT. The figures of each run are in its record under ``runs/``. Run c1 built the first own tree; two of its
+faults remained (``runs/c1_route/record.rst``): a leaf may straddle a macro column and be routed around its
+end, and the root gates' outputs are too late for a 100 ps macro offset. Run c2 (commit 3fe95b3) kept leaves
+and the first level within one floorplan column, gave each macro its own copy of its root gate clocked from the
+tree builder's trunk, and put the nets above the leaves on a double width and spacing rule; the last slowed
+detailed routing about sixfold, and the run was stopped before it routed (``runs/c2_stopped/record.rst``). Run
+c3 kept only the column rule and was judged at global route (``runs/c3_grt_trial/record.rst``). Run r1
+(release 1.0) showed the first fault again: one save leaf across the u_bank2 column gave 440.7 ps of
+insertion (``runs/r1_release/record.rst``). Trials c4 to c4d extended the column rule to two levels; c4d,
+routed without the hold ECO stage, read 350.4 ps on its latest save register (``runs/c4_grt_trials/record.rst``).
+Trials t1 to t11 (``runs/t1_trunk_trials/record.rst``) found that the tree builder moved the root gates and
+built a three-level trunk to them; the own trunk took the latest register from 377.9 to 302.2 ps at the clock
+tree stage (trial t3, the flow of release run r4). The nearest-point rule, the gate copies with their chains
+and the 300 ps floor came after r4 (trial t11); no full run has used them yet.
 
 6.2 Power grid
 --------------

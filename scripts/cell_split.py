@@ -29,10 +29,11 @@ NAME_RULES = [
     ("clock buffers",    r"^clkbuf_"),
     ("clock buffers",    r"^clkload\d+$"),
     ("clock buffers",    r"^clock_balance_\d+$"),
-    ("clock buffers",    r"_clock_tap(_source)?$"),
+    ("clock buffers",    r"^clock_(trunk|always_on)$"),
+    ("clock buffers",    r"_clock_tap(_source|_\d+)?$"),
     ("clock buffers",    r"_clock_tap_delay\d+$"),
     ("clock buffers",    r"^delaybuf_\d+_(gpu|reg)_clk$"),
-    ("clock buffers",    r"_icg_tree_(leaf_(gate|register)_)?[\d_]+$"),
+    ("clock buffers",    r"_(icg|always_on)_tree_(leaf_(gate|register)_)?[\d_]+$"),
     ("hold buffers",     r"^hold\d+$"),
     ("repair buffers",   r"^(place|load_slew|wire|rebuffer|clone|split|max_length|fanout)\d+$"),
     ("port buffers",     r"^(input|output)\d+$"),
@@ -40,7 +41,7 @@ NAME_RULES = [
 ]
 NAME_PATTERNS = [(category, re.compile(pattern)) for category, pattern in NAME_RULES]
 
-GATE_COPY = re.compile(r"_split\d+$")
+GATE_COPY = re.compile(r"(_split\d+|_clock_tap_gate)$")
 SYNTHESIZED = re.compile(r"^_\d+_$")
 
 CATEGORIES = [

@@ -204,20 +204,6 @@ namespace eval tilemem {
 
 namespace eval tilemem {
 
-  # Root clock gate of a branch
-  proc is_root_gate {inst} {
-    variable branches
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-      return 0
-    }
-    foreach branch $branches {
-      if {[string match "u_cg_$branch.*" [$inst getName]]} {
-        return 1
-      }
-    }
-    return 0
-  }
-
   # Clock cell output net: a gate's GCLK or a buffer's or inverter's Y
   proc clock_cell_output {inst} {
     set master [[$inst getMaster] getName]
@@ -270,18 +256,11 @@ namespace eval tilemem {
   # clock_balance_N or clock_rebalance_N, and the tree builder's delaybuf_N)
   # is removed; then each clock cell's input is padded by the delay that
   # every register below it can take, against a target at the 99th
-  # percentile of the register latencies at SS. Two rounds; the second
-  # corrects what the first's delay cells were off by. estimate is the
-  # command that updates the parasitics after each change.
-  #
-  # A root gate's input is never padded: its padding goes to the cells its
-  # output drives. The macro clock taps hang on the root gate's output, and
-  # padding ahead of the gate delays them with the registers. In trial c4d
-  # the bank and restore root gates took 38 and 48 ps of padding at their
-  # inputs, their outputs came at 192 and 197 ps at SS, and no tap of those
-  # branches could reach its target 100 ps ahead of the interface
-  # registers (about 220 ps).
-  proc balance_latency {estimate prefix} {
+  # percentile of the register latencies at SS, or floor ps where that is
+  # higher. Two rounds; the second corrects what the first's delay cells
+  # were off by. estimate is the command that updates the parasitics after
+  # each change.
+  proc balance_latency {estimate prefix {floor 0.0}} {
     set block [ord::get_db_block]
     set balance_cell BUFx2_ASAP7_75t_R
     set balance_step 25.0
@@ -301,9 +280,13 @@ namespace eval tilemem {
     for {set round 0} {$round < 2} {incr round} {
       set latencies [register_latencies $block]
       set values [lsort -real [dict values $latencies]]
+      set percentile [lindex $values [expr {int(0.99 * [llength $values])}]]
       if {$round == 0} {
-        set target [lindex $values [expr {int(0.99 * [llength $values])}]]
+        set target [expr {max($percentile, $floor)}]
       }
+      # What the floor adds above the percentile; gpu_clk's registers take it
+      # all, and reg_clk's, an asynchronous clock, none
+      set raise [expr {max($target - $percentile, 0.0)}]
       set added 0
       foreach port {gpu_clk reg_clk} {
         set needs [dict create]
@@ -311,8 +294,15 @@ namespace eval tilemem {
         net_need $root $target $latencies needs
 
         # Each clock cell takes what its output net can take beyond the
-        # padding already above it; bases holds that padding by net
-        set bases [dict create [$root getName] [expr {max([dict get $needs [$root getName]], 0.0)}]]
+        # padding already above it; bases holds that padding by net. The
+        # trunk buffer is never padded: the macro clock taps hang on its
+        # output, and its padding goes to the root gates and the always-on
+        # buffer that it drives.
+        set base [expr {max([dict get $needs [$root getName]], 0.0)}]
+        if {$port eq "gpu_clk"} {
+          set base [expr {max($base - $raise, 0.0)}]
+        }
+        set bases [dict create [$root getName] $base]
         set queue [list $root]
         while {[llength $queue]} {
           set net [lindex $queue 0]
@@ -330,7 +320,7 @@ namespace eval tilemem {
             lappend queue $output
             # A net with no register below it (a macro clock tap) needs nothing
             set need [dict get $needs [$output getName]]
-            if {[is_root_gate $inst]} {
+            if {[$inst getName] eq "clock_trunk"} {
               dict set bases [$output getName] $base
               continue
             }

@@ -26,8 +26,17 @@ proc add_buffer {block master_name name input x y} {
 
 # The tree builder pads whole subtrees to the estimate of the deepest one;
 # its padding is removed, and the branches are balanced by
-# tilemem::balance_latency (clock_tree.tcl) on placement estimates.
-tilemem::balance_latency {estimate_parasitics -placement} clock_balance
+# tilemem::balance_latency (clock_tree.tcl) on placement estimates. The
+# target is the 99th percentile of the register latencies, but 300 ps at SS
+# at least: the macro clock taps below reach the farthest macros at about
+# 180 ps, and their interface registers must come 100 ps later, with a
+# delay cell's step (25 ps) of room, since a target less than one step
+# above the percentile adds nothing (trial t9: 280 ps against 264.6 ps). A
+# target raised above the percentile is taken up by delay cells ahead of
+# the root gates, a few cells in all; the 350 ps insertion limit leaves
+# room for it.
+set register_latency_floor 300.0
+tilemem::balance_latency {estimate_parasitics -placement} clock_balance $register_latency_floor
 
 # ----------------------------------------------------------------------------
 # Macro clock taps
@@ -35,44 +44,42 @@ tilemem::balance_latency {estimate_parasitics -placement} clock_balance
 
 # Each macro's clock pin is tapped about 100 ps (SS) ahead of the mean
 # latency of its interface registers, so the macros' 50 ps hold still holds
-# at FF, where the offset shrinks to about 55 ps. Only the upper nets of a
-# branch are early enough, and they lie near the clock centre, so each tap
-# is a pair of buffers: one beside the feeding net's driver, which drives
-# the long wire, and one beside the macro pin. Delay cells ahead of the
-# pair make up the rest.
-set macro_offset 100.0
-set tolerance    10.0
-set source_cell  BUFx12f_ASAP7_75t_SL
-set tap_cell     BUFx8_ASAP7_75t_SL
-set single_cell  BUFx16f_ASAP7_75t_SL
-set delay_cell   BUFx2_ASAP7_75t_R
+# at FF, where the offset shrinks to about 55 ps. The branch's own nets are
+# too late for that: in trial t3 the bank root gate's output came at 89 ps
+# at SS, a buffer beside it at 118 ps, and the 155 um wire from there to
+# u_bank1's pin took another 103 ps, 34 ps of offset. So each macro takes a
+# copy of its branch's root gate at the clock centre, on the trunk, with
+# the same enable, so the macro is gated with its branch; the copy drives a
+# chain of buffers about every 60 um towards the macro pin, the last one
+# outside the halo beside the pin. Delay cells ahead of the copy's clock pin
+# make up the rest of the target; each drives only the next cell's input.
+# In trial t8 a buffer beside the copy cost 19 ps, and each 50 um segment of
+# the chain about 30 ps at SS, so the farthest macros (about 155 um from the
+# clock centre) are clocked at about 180 ps. The registers' latency target
+# is held at 300 ps at least for that (see Latency balancing).
+set macro_offset  100.0
+set tolerance     10.0
+set chain_cell    BUFx16f_ASAP7_75t_SL
+set delay_cell    BUFx2_ASAP7_75t_R
+set chain_spacing 60.0
 
-# Estimates for the first choice, in ps at SS
-set tap_delay   60.0
-set delay_step  18.0
-
-proc driver_latency {net} {
-  set driver [$net getFirstOutput]
-  return [tilemem::pin_latency "[[$driver getInst] getName]/[[$driver getMTerm] getName]" slow]
-}
+# One delay cell driving a buffer beside it, in ps at SS (trial t4: 27 to
+# 28 ps)
+set delay_step  27.0
 
 proc centre_of {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Targets and taps for all macros from one timing state, then delay cells
+# Targets and chains for all macros from one timing state, then delay cells
 # in rounds, so each round needs one timing update only
 set dbu [$block getDbUnitsPerMicron]
-set taps [dict create]
-dict for {name entry} $::tilemem_macro_clocks {
-  lassign $entry pin_name driver_name driver_pin
-  set branch_net [[[$block findInst $driver_name] findITerm $driver_pin] getNet]
-  set inst  [$block findInst $name]
-  set iterm [$inst findITerm $pin_name]
 
-  # Target latency from the interface registers
+# Target latency of each macro from its interface registers
+set interfaces [dict create]
+dict for {name entry} $::tilemem_macro_clocks {
   set latencies {}
-  foreach register [tilemem::interface_registers $inst] {
+  foreach register [tilemem::interface_registers [$block findInst $name]] {
     set latency [tilemem::pin_latency "$register/CLK" slow]
     if {$latency ne ""} {
       lappend latencies $latency
@@ -81,107 +88,85 @@ dict for {name entry} $::tilemem_macro_clocks {
   if {![llength $latencies]} {
     error "macro clock tap: no interface register latency for $name"
   }
-  set interface [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  dict set interfaces $name [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+}
+
+set taps [dict create]
+dict for {name entry} $::tilemem_macro_clocks {
+  lassign $entry pin_name driver_name driver_pin
+  set gate  [$block findInst $driver_name]
+  set inst  [$block findInst $name]
+  set iterm [$inst findITerm $pin_name]
+  set interface [dict get $interfaces $name]
   set target [expr {$interface - $macro_offset}]
 
-  # Branch nets from the root gate down through the tree's buffers, the
-  # taps of other macros aside
-  set candidates {}
-  set queue [list $branch_net]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    lappend candidates $net
-    foreach load [$net getITerms] {
-      set load_inst [$load getInst]
-      if {![$load isInputSignal] || ![string match BUF* [[$load_inst getMaster] getName]]
-          || [string match *_clock_tap* [$load_inst getName]]} {
-        continue
-      }
-      # Dummy loads of the tree builder drive nothing
-      set output [[$load_inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend queue $output
-      }
-    }
+  # Copy of the root gate beside it, on the same enable and scan enable
+  # nets, clocked from the trunk ahead of the root gate's balancing delay
+  # cells
+  set tap_name "[string map {. _ \\ {}} $name]_clock_tap"
+  lassign [tilemem::centre $gate] gate_x gate_y
+  set copy [odb::dbInst_create $block [$gate getMaster] "${tap_name}_gate"]
+  foreach pin {ENA SE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
   }
+  set clock_net [[$gate findITerm CLK] getNet]
+  while {[regexp {^clock_balance_[0-9]+$} [[[$clock_net getFirstOutput] getInst] getName]]} {
+    set clock_net [[[[$clock_net getFirstOutput] getInst] findITerm A] getNet]
+  }
+  [$copy findITerm CLK] connect $clock_net
+  set copy_net [odb::dbNet_create $block "${tap_name}_gate_net"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm GCLK] connect $copy_net
+  $copy setLocation $gate_x $gate_y
+  $copy setPlacementStatus PLACED
 
-  # Nearest net whose latency leaves room for the tap. Where no net does,
-  # the earliest net of the branch serves, and the offset is what the branch
-  # gives; it is printed below and judged by the hold check at the macro.
+  # Chain end outside the halo, on the side the pin faces
   lassign [centre_of [$iterm getBBox]] pin_x pin_y
-  set best ""
-  set best_distance 1e30
-  set earliest ""
-  set earliest_latency 1e30
-  foreach net $candidates {
-    set latency [driver_latency $net]
-    if {$latency eq ""} {
-      continue
-    }
-    if {$latency < $earliest_latency} {
-      set earliest $net
-      set earliest_latency $latency
-    }
-    if {$latency + $tap_delay > $target + $tolerance} {
-      continue
-    }
-    lassign [centre_of [[[$net getFirstOutput] getInst] getBBox]] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    if {$earliest eq ""} {
-      error "macro clock tap: no timed net on the $driver_name branch for $name"
-    }
-    puts [format "Macro clock %s: no net of the %s branch early enough for target %.1f ps; earliest %s at %.1f ps" \
-      $name $driver_name $target [$earliest getName] $earliest_latency]
-    set best $earliest
-  }
-
-  # Tap buffer outside the halo, on the side the pin faces
   set outline [$inst getBBox]
   set step [expr {round(2.0 * $dbu)}]
   if {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x} {
-    set tap_x [expr {[$outline xMin] - $step}]
+    set end_x [expr {[$outline xMin] - $step}]
   } else {
-    set tap_x [expr {[$outline xMax] + $step}]
+    set end_x [expr {[$outline xMax] + $step}]
   }
-  set tap_name "[string map {. _ \\ {}} $name]_clock_tap"
-  lassign [tilemem::centre [[$best getFirstOutput] getInst]] source_x source_y
-  # A pin within 80 um of the feeding net's driver takes one buffer, midway;
-  # a farther one takes the pair. Trial x4 on run f01's placement tapped the
-  # bank macros through the pair 26 to 56 ps ahead of their registers, short
-  # of the 100 ps aimed at, since the branch's own tree is shallow.
-  set reach [expr {abs($source_x - $tap_x) + abs($source_y - $pin_y)}]
-  if {$reach <= 80 * $dbu} {
-    set tap_net [add_buffer $block $single_cell "${tap_name}_source" $best \
-      [expr {($source_x + $tap_x) / 2}] [expr {($source_y + $pin_y) / 2}]]
-  } else {
-    set source_net [add_buffer $block $source_cell "${tap_name}_source" $best $source_x $source_y]
-    set tap_net [add_buffer $block $tap_cell $tap_name $source_net $tap_x $pin_y]
+  set end_y $pin_y
+
+  # Buffers evenly along the path, first in x, then in y
+  set dx [expr {$end_x - $gate_x}]
+  set dy [expr {$end_y - $gate_y}]
+  set length [expr {abs($dx) + abs($dy)}]
+  set count [expr {max(1, int(ceil($length / ($chain_spacing * $dbu))))}]
+  set net $copy_net
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$length * $index / double($count)}]
+    if {$along <= abs($dx)} {
+      set x [expr {round($gate_x + ($dx < 0 ? -$along : $along))}]
+      set y $gate_y
+    } else {
+      set x $end_x
+      set y [expr {round($gate_y + ($dy < 0 ? -1 : 1) * ($along - abs($dx)))}]
+    }
+    set net [add_buffer $block $chain_cell "${tap_name}_$index" $net $x $y]
   }
-  $iterm connect $tap_net
-  dict set taps $name [list $pin_name $target $interface $tap_name $tap_x $pin_y [$best getName]]
+  $iterm connect $net
+  dict set taps $name [list $pin_name $target $interface $tap_name $count]
 }
 estimate_parasitics -placement
 
-# Delay cells ahead of each tap until its pin reaches the target
+# Delay cells ahead of each copy until its pin reaches the target
 set delay_count 0
 for {set round 0} {$round < 3} {incr round} {
   set added 0
   dict for {name tap} $taps {
     lassign $tap pin_name target interface tap_name
-    lassign [tilemem::centre [$block findInst "${tap_name}_source"]] x y
+    set copy [$block findInst "${tap_name}_gate"]
+    lassign [tilemem::centre $copy] x y
     set latency [tilemem::pin_latency "$name/$pin_name" slow]
     set cells [expr {round(($target - $latency) / $delay_step)}]
     if {$latency >= $target - $tolerance || $cells < 1} {
       continue
     }
-    set head [[$block findInst "${tap_name}_source"] findITerm A]
+    set head [$copy findITerm CLK]
     for {set index 0} {$index < $cells} {incr index} {
       set delay_name "${tap_name}_delay[incr delay_count]"
       set delay_net [add_buffer $block $delay_cell $delay_name [$head getNet] $x $y]
@@ -198,9 +183,9 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 dict for {name tap} $taps {
-  lassign $tap pin_name target interface tap_name x y source_net
-  puts [format "Macro clock %-22s from %-30s target %6.1f ps, tapped at %6.1f ps (interface %6.1f)" \
-    $name $source_net $target [tilemem::pin_latency "$name/$pin_name" slow] $interface]
+  lassign $tap pin_name target interface tap_name count
+  puts [format "Macro clock %-22s %d chain buffers, target %6.1f ps, tapped at %6.1f ps (interface %6.1f)" \
+    $name $count $target [tilemem::pin_latency "$name/$pin_name" slow] $interface]
 }
 
 # Supply pins of the new cells

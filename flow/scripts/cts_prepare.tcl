@@ -263,11 +263,9 @@ proc tree_level {block master points limit extent prefix nets_name {anchor {}}} 
     set xs [lmap point $group {lindex $point 1}]
     set ys [lmap point $group {lindex $point 2}]
     lassign $anchor anchor_x anchor_y
-    if {[llength $anchor]
-        && $anchor_x >= [tcl::mathfunc::min {*}$xs] && $anchor_x <= [tcl::mathfunc::max {*}$xs]
-        && $anchor_y >= [tcl::mathfunc::min {*}$ys] && $anchor_y <= [tcl::mathfunc::max {*}$ys]} {
-      set x $anchor_x
-      set y $anchor_y
+    if {[llength $anchor]} {
+      set x [expr {min(max($anchor_x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+      set y [expr {min(max($anchor_y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
     } else {
       set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $group]))}]
       set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $group]))}]
