@@ -37,6 +37,16 @@ c4      350022a+     2       global route trial      -9.2      -14.2      +6.2  
 c4c     350022a+     2       global route trial      +26.7     0          -24.2   0          n/a   12,048.3     c4_grt_trials
 c4d     6f9a4f1      2       routed, no hold ECO     +11.3     0          -6.4    0          0     12,048.3     c4_grt_trials
 c4e     6f9a4f1+     2       clock tree, stopped     n/a       n/a        n/a     n/a        n/a   12,048.3     c4_grt_trials
+t1      e69c174+     2       clock tree trial        -15.1     -60.0      +7.6    n/a        n/a   12,141.5     t1_trunk_trials
+t2      e69c174+     2       clock tree trial        -18.6     -97.7      -4.0    n/a        n/a   12,141.5     t1_trunk_trials
+t3      2564486      2       global route trial      +10.7     0          -19.2   0          n/a   12,141.5     t1_trunk_trials
+t4      2564486+     2       clock tree trial        -2.5      -3.4       +8.3    n/a        n/a   12,141.5     t1_trunk_trials
+t5      2564486+     2       global route trial      +33.9     0          -10.0   0          n/a   12,141.5     t1_trunk_trials
+t7      2564486+     2       clock tree trial        -18.5     -58.5      -2.5    n/a        n/a   12,141.5     t1_trunk_trials
+t8      2564486+     2       global route trial      +18.2     0          +7.5    0          n/a   12,141.5     t1_trunk_trials
+t9      2564486+     2       clock tree trial        -24.2     -82.2      +7.8    n/a        n/a   12,141.5     t1_trunk_trials
+t11     2564486+     2       global route trial      +33.2     0          -1.5    0          n/a   12,141.5     t1_trunk_trials
+t12     4cd9e4b      2       global route trial      +29.7     0          -11.0   0          n/a   12,141.5     t1_trunk_trials
 ======= ============ ======= ======================= ========= ========== ======= ========== ===== ============ ======================
 
 The trial runs were made on the working tree before the commit that set ``LANES``; their figures are kept because
@@ -82,3 +92,12 @@ estimate: setup +14.0 ps, hold +3.5 ps at FF), its DRC column the router's count
 Run r2 is release 1.1, made from a clean checkout of commit 5a01ac8 with the hold ECO stage on; its slack and
 hold are from the flow's final report on OpenRCX extraction after the stage (sign-off: setup +18.6 ps, hold
 +1.2 ps), its DRC column the router's count after the stage, and its area is at placement, which equals r1's.
+
+Trials t1 to t12 ran the clock tree stage, and some of them global route, on the synthesis and placement of
+commit e69c174 (which release run r4 repeats; its placement area is given), each in a flow variant of its own:
+t1 and t2 on the working tree after e69c174, t3 on the tree committed in 2564486, t4 to t11 on working trees
+after 2564486 (``2564486+``; each one's change is described in its record), t12 on the tree committed in
+4cd9e4b. Their slack and hold are the estimates after the repair of the last stage run: the clock tree
+stage's (placement estimates) or global route's. Trial t10 was stopped in its clock tree stage when t9 showed
+the floor of the balancing unused; t6 was stopped in its clock tree stage when its scripts changed under it.
+
