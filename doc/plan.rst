@@ -304,10 +304,11 @@ c3 kept only the column rule and was judged at global route (``runs/c3_grt_trial
 (release 1.0) showed the first fault again: one save leaf across the u_bank2 column gave 440.7 ps of
 insertion (``runs/r1_release/record.rst``). Trials c4 to c4d extended the column rule to two levels; c4d,
 routed without the hold ECO stage, read 350.4 ps on its latest save register (``runs/c4_grt_trials/record.rst``).
-Trials t1 to t11 (``runs/t1_trunk_trials/record.rst``) found that the tree builder moved the root gates and
+Trials t1 to t12 (``runs/t1_trunk_trials/record.rst``) found that the tree builder moved the root gates and
 built a three-level trunk to them; the own trunk took the latest register from 377.9 to 302.2 ps at the clock
-tree stage (trial t3, the flow of release run r4). The nearest-point rule, the gate copies with their chains
-and the 300 ps floor came after r4 (trial t11); no full run has used them yet.
+tree stage (trial t3, the flow of release run r4), and r4 met the insertion limit on extraction (328.3 ps
+at SS, ``runs/r4_release/record.rst``). The nearest-point rule, the gate copies with their chains
+and the 300 ps floor came after r4 (trials t11 and t12); no full run has used them yet.
 
 6.2 Power grid
 --------------

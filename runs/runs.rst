@@ -37,6 +37,7 @@ c4      350022a+     2       global route trial      -9.2      -14.2      +6.2  
 c4c     350022a+     2       global route trial      +26.7     0          -24.2   0          n/a   12,048.3     c4_grt_trials
 c4d     6f9a4f1      2       routed, no hold ECO     +11.3     0          -6.4    0          0     12,048.3     c4_grt_trials
 c4e     6f9a4f1+     2       clock tree, stopped     n/a       n/a        n/a     n/a        n/a   12,048.3     c4_grt_trials
+r4      2564486      2       routed, release 1.2     +20.8     0          +1.9    0          0     12,141.5     r4_release
 t1      e69c174+     2       clock tree trial        -15.1     -60.0      +7.6    n/a        n/a   12,141.5     t1_trunk_trials
 t2      e69c174+     2       clock tree trial        -18.6     -97.7      -4.0    n/a        n/a   12,141.5     t1_trunk_trials
 t3      2564486      2       global route trial      +10.7     0          -19.2   0          n/a   12,141.5     t1_trunk_trials
@@ -100,4 +101,8 @@ after 2564486 (``2564486+``; each one's change is described in its record), t12 
 4cd9e4b. Their slack and hold are the estimates after the repair of the last stage run: the clock tree
 stage's (placement estimates) or global route's. Trial t10 was stopped in its clock tree stage when t9 showed
 the floor of the balancing unused; t6 was stopped in its clock tree stage when its scripts changed under it.
+
+Run r4 is release 1.2, made from a clean checkout of commit 2564486 with the hold ECO stage; its slack and hold
+are from the flow's final report on OpenRCX extraction after that stage (sign-off: setup +10.3 ps, hold +1.9 ps
+at FF), and its area is at placement.
 
