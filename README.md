@@ -12,13 +12,14 @@ ASAP7 at 1.06 GHz (943 ps) with OpenROAD-flow-scripts and the project's own Tcl 
 **State: not signed off.** Release 1.2 is commit 2564486. `make signoff NUM_CORES=8 JOBS=10` on a clean
 checkout of that commit with an empty build folder (run r4, 213 minutes) took the RTL through the hold ECO stage
 to a filled GDS. Its sign-off command ended in **SIGNOFF FAIL**: 27 checks pass, among them rtl (open in
-release 1.1), slack (setup +10.3 ps, hold +1.9 ps at every corner) and the rest; clocks is open on port skew
-alone (49.3 ps against 47.2 ps at SS), under its pending row; and the record check failed, because
+release 1.1) and slack (setup +10.3 ps at SS; hold met at every corner, worst +1.9 ps at FF); clocks is open on
+port skew alone (49.3 ps against 47.2 ps at SS), under its pending row; and the record check failed, because
 `runs/signoff.csv` still held an earlier run's hold figure. Commit 458503f records r4's figures there and
 rewrites the pending list from r4; the sign-off command run again on r4's results in a clean clone of 458503f
-ends in **SIGNOFF OPEN**: 28 checks pass, and clocks is open on port skew alone, under its pending row. The own clock measurement fails on the macro clock offsets only (the insertion limit is
-met: 328.3 ps at SS, release 1.1 442.6 ps) and the own correlation record on 4 of 200 paths, so `make signoff`
-exits 2. Record in `runs/r4_release`.
+ends in **SIGNOFF OPEN**: 28 checks pass, and clocks is open on port skew alone, under its pending row. The
+own clock measurement fails on the macro clock offsets only (the insertion limit is met: 328.3 ps at SS,
+release 1.1 442.6 ps) and the own correlation record on 4 of 200 paths, so `make signoff` exits 2. Record in
+`runs/r4_release`.
 
 Commits after the release change the clock tree again; no full run has used them yet:
 - Each macro is clocked through a copy of its branch's root gate on the trunk and a buffer chain, the upper
