@@ -47,7 +47,7 @@ t7      2564486+     2       clock tree trial        -18.5     -58.5      -2.5  
 t8      2564486+     2       global route trial      +18.2     0          +7.5    0          n/a   12,141.5     t1_trunk_trials
 t9      2564486+     2       clock tree trial        -24.2     -82.2      +7.8    n/a        n/a   12,141.5     t1_trunk_trials
 t11     2564486+     2       global route trial      +33.2     0          -1.5    0          n/a   12,141.5     t1_trunk_trials
-t12     4cd9e4b      2       global route trial      +29.7     0          -11.0   0          n/a   12,141.5     t1_trunk_trials
+t12     4cd9e4b      2       routed, no hold ECO     +36.6     0          -13.4   0          0     12,141.5     t1_trunk_trials
 ======= ============ ======= ======================= ========= ========== ======= ========== ===== ============ ======================
 
 The trial runs were made on the working tree before the commit that set ``LANES``; their figures are kept because
@@ -99,7 +99,9 @@ commit e69c174 (which release run r4 repeats; its placement area is given), each
 t1 and t2 on the working tree after e69c174, t3 on the tree committed in 2564486, t4 to t11 on working trees
 after 2564486 (``2564486+``; each one's change is described in its record), t12 on the tree committed in
 4cd9e4b. Their slack and hold are the estimates after the repair of the last stage run: the clock tree
-stage's (placement estimates) or global route's. Trial t10 was stopped in its clock tree stage when t9 showed
+stage's (placement estimates) or global route's, except t12's, which was then routed in detail without the hold
+ECO stage: its slack and hold are from the flow's final report on OpenRCX extraction (global route estimate:
+setup +29.7 ps, hold -11.0 ps at FF), its DRC column the router's count. Trial t10 was stopped in its clock tree stage when t9 showed
 the floor of the balancing unused; t6 was stopped in its clock tree stage when its scripts changed under it.
 
 Run r4 is release 1.2, made from a clean checkout of commit 2564486 with the hold ECO stage; its slack and hold

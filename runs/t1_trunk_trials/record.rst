@@ -10,7 +10,7 @@ Each trial took the synthesis, floorplan and placement of the head's synthesis (
 r4 repeats them), copied into a flow variant of its own, and ran the clock tree stage
 (``make -o place cts FLOW_VARIANT=NAME NUM_CORES=4``). Trials t3, t5, t8, t11 and t12 were also taken through global
 route with its repair (ORFS ``do-5_1_grt`` at 4 threads), then ``make stage-report REPORT_STAGE=5_1_grt`` and
-``make clock-paths``. None was routed in detail. Figures are at SS (slow corner) on the stage's parasitic
+``make clock-paths``. Only t12 was routed in detail (section 5). Figures are at SS (slow corner) on the stage's parasitic
 estimates. The excerpts in this folder are the stage summaries (``NAME_4_cts_summary.txt``,
 ``NAME_5_1_grt_summary.txt``) and the clock paths of the latest registers named below
 (``NAME_STAGE_clock_paths_BRANCH.txt``).
@@ -112,5 +112,21 @@ commit 4cd9e4b.
   cell at the far end of a 105 um level-3 net, 74 ps from the level-3 buffer's output to its own
   (``t12_5_1_grt_clock_paths_save.txt``): a BUFx2 in the slow slew at the end of a long net reads about three
   times its placement estimate. Hold at FF (-11.0 ps) is left to the hold ECO stage.
-* Not done: no trial was routed in detail or extracted; the release run r4 has the flow of t3 (commit
-  2564486), and the flow of t12 has not been through a full run.
+* The release run r4 has the flow of t3 (commit 2564486); the flow of t12 has not been through a full run.
+
+5. Trial t12 routed
+===================
+
+Trial t12 was then routed in detail at 8 threads without the hold ECO stage (ORFS ``do-5_2_route
+do-5_3_fillcell do-5_route``, 0 violations; ``make -o route final FLOW_VARIANT=t12 FLOW_ECO=0``) and measured by
+``make -o final clock-measure FLOW_VARIANT=t12`` (``t12_6_final_summary.txt``, ``t12_measure_clock.txt``).
+On OpenRCX extraction at SS:
+
+* Clock insertion: every register within 309.5 ps (save branch; release run r4: 328.3 ps), gpu_clk registers
+  229.3 to 309.5 ps, branch means within 14.3 ps.
+* Macro clock offsets: 78.5 to 128.1 ps, 7 of 8 within 100 +/- 25 ps; u_bank2 is 3.1 ps over, as on the
+  global route estimate (r4: 46.9 to 152.2 ps, 3 within).
+* Setup +36.6 ps at SS; hold -13.4 ps at FF on the flow's final report, without the hold ECO stage, which a
+  full run adds.
+* Port skew was not judged: the sign-off command's clocks check on this database was started as the session
+  ended and its result is not recorded here.

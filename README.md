@@ -26,7 +26,9 @@ Commits after the release change the clock tree again; no full run has used them
   tree buffers stand at the point of their group nearest to the root gate, and the balancing holds the
   registers at 300 ps at least (commit 4cd9e4b). Trial t12, this flow on r4's placement at global route:
   macro offsets 84.0 to 128.2 ps at SS (7 of 8 within 100 +/- 25 ps; r4 routed: 46.9 to 152.2 ps, 3 within),
-  latest register 322.5 ps, setup +29.7 ps (`runs/t1_trunk_trials`).
+  latest register 322.5 ps, setup +29.7 ps. Routed in detail without the hold ECO stage and extracted: macro
+  offsets 78.5 to 128.1 ps (7 of 8 within; u_bank2 3.1 ps over), insertion 309.5 ps, setup +36.6 ps; port
+  skew not judged (`runs/t1_trunk_trials`).
 
 ## Targets and results
 
@@ -46,7 +48,7 @@ come from run r4's sign-off at the release commit.
 | Clock-pin slew at TT | 60 ps | met, 48.2 ps | r2: 2 pins over (165.2 ps) | sign-off `clocks` |
 | Slew, capacitance, fan-out in both modes | clean | clean | clean in r2, c1 | sign-off `electrical` |
 | Clock insertion delay at SS | 350 ps | met, 328.3 ps (bank); trunk 49.5 ps to every root gate | r2 442.6 ps; c1 379.2 ps | `make clock-measure` |
-| Macro clock offset at SS | 100 +/- 25 ps | 46.9 to 152.2 ps, 5 of 8 outside | r2 58.6 to 140.4 ps; trial t12 (global route) 84.0 to 128.2 ps | `make clock-measure`, `runs/t1_trunk_trials` |
+| Macro clock offset at SS | 100 +/- 25 ps | 46.9 to 152.2 ps, 5 of 8 outside | r2 58.6 to 140.4 ps; trial t12 (routed, no hold ECO) 78.5 to 128.1 ps | `make clock-measure`, `runs/t1_trunk_trials` |
 | Flops behind a clock gate | 95% at least | 99.85% | 99.85% in r2 | `make measure` |
 | Placed standard cells | corrected to the frozen RTL's count (plan, section 9) | 86,006 in the final netlist, 308 of them from the hold ECO stage; 75,171 synthesized | r2 85,945 | sign-off `size`, `5_4_eco_repair.txt` |
 | Utilization | 54% | 57.86% routed | r2 57.65% | `make measure` |
@@ -89,8 +91,8 @@ Open, each with its best figure, cause and the attempts made:
   centre) cannot be reached 100 ps ahead of their interface registers from there. Attempts: taps on the
   branch's own nets (runs f01, c1, r1, r2: 58.6 to 140.4 ps in r2); run c2's gate copies on the tree builder's
   trunk (83 to 131 ps on estimates, not routed); trials t4 to t12 (`runs/t1_trunk_trials`). Best: trial t12,
-  the flow of commit 4cd9e4b, 84.0 to 128.2 ps at global route (7 of 8 within; u_bank2 at 128.2 ps), not yet
-  through a full run.
+  the flow of commit 4cd9e4b, routed without the hold ECO stage: 78.5 to 128.1 ps on extraction (7 of 8
+  within; u_bank2 3.1 ps over), not yet through a full run.
 - Port skew (sign-off `clocks`, pending). Release 1.2: 49.3 ps at SS against 47.2 ps on 57 of 2,900 port
   registers; met at TT and FF. Cause: the render branch's registers (213.7 to 260.5 ps) are early against the
   bank and save branches (up to 328.3 ps), since the balancing pads a clock cell only by what every register
