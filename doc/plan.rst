@@ -293,6 +293,13 @@ The tree is built by the flow's own scripts (``flow/scripts/cts_prepare.tcl`` an
   100 ps before the mean latency of the macro's interface registers. The farthest macros, about 155 um from
   the clock centre, are reached at about 180 ps at SS, hence the 300 ps floor of the balancing.
 
+The taps are set on placement estimates, to within 10 ps of their targets; routing moves an offset by up to
+about 20 ps (trial t12: u_bank2 from 107.7 ps at the clock tree stage to 128.1 ps on extraction). The ECO
+stage on the routed database (``flow/scripts/eco_hold.tcl``) therefore reads every macro's offset on the
+extraction at SS, as the clock measurement does, and where it lies more than half a delay cell's step
+(13.5 ps) from 100 ps adds delay cells ahead of the macro's gate copy, or takes out those of the clock tree
+stage, before its hold repair; the whole block is then routed again from its guides.
+
 The clock buffers are SLVT (BUFx16f and BUFx12f), as are the root gates and the gate copies; the delay cells
 are RVT. The figures of each run are in its record under ``runs/``. Run c1 built the first own tree; two of its
 faults remained (``runs/c1_route/record.rst``): a leaf may straddle a macro column and be routed around its

@@ -1,5 +1,6 @@
 # ----------------------------------------------------------------------------
-# eco_hold.tcl  Hold repair on the routed, filled database
+# eco_hold.tcl  Macro clock trim and hold repair on the routed, filled
+#               database
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -178,6 +179,115 @@ foreach net [$block getNets] {
 global_route -start_incremental
 est::set_parasitics_src global_routing
 
+# ----------------------------------------------------------------------------
+# Macro clock trim
+# ----------------------------------------------------------------------------
+
+# The clock tree stage sets each macro's clock tap about 100 ps (SS) ahead
+# of the mean latency of the macro's interface registers, on placement
+# estimates and to within 10 ps. Routing moves the offsets by up to about
+# 20 ps: in trial t12, u_bank2's went from 107.7 ps at the clock tree stage
+# to 128.2 ps at global route and 128.1 ps on extraction, outside
+# 100 +/- 25 ps. Here each offset is read on the input's extraction at SS,
+# as the clock measurement reads it, and where it lies more than half a
+# delay cell's step from 100 ps, delay cells are added ahead of the macro's
+# tap gate copy, or taken out where the clock tree stage put some there.
+# The hold repair below then sees the trimmed clocks.
+set macro_offset 100.0
+set delay_cell   BUFx2_ASAP7_75t_R
+set delay_step   27.0
+
+proc macro_offset {inst} {
+  set values {}
+  foreach register [tilemem::interface_registers $inst] {
+    set latency [tilemem::pin_latency "$register/CLK" slow]
+    if {$latency ne ""} {
+      lappend values $latency
+    }
+  }
+  set clock_pin [tilemem::pin_latency "[$inst getName]/clk" slow]
+  if {$clock_pin eq "" || ![llength $values]} {
+    error "eco_hold: no clock latency at [$inst getName]/clk or at its interface registers"
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $clock_pin}]
+}
+
+# Delay cells of the taps are numbered across all macros
+set delay_index 0
+foreach inst [$block getInsts] {
+  if {[regexp {_clock_tap_delay([0-9]+)$} [$inst getName] -> number]} {
+    set delay_index [expr {max($delay_index, $number)}]
+  }
+}
+
+set trim_nets {}
+set trim_lines {}
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+# All offsets from one timing state, before any change
+set offsets [dict create]
+foreach inst $macros {
+  dict set offsets [$inst getName] [macro_offset $inst]
+}
+foreach inst $macros {
+  set name [$inst getName]
+  set tap_name "[string map {. _ \\ {}} $name]_clock_tap"
+  set copy [$block findInst "${tap_name}_gate"]
+  if {$copy eq "NULL"} {
+    error "eco_hold: no clock tap gate ${tap_name}_gate for $name"
+  }
+  set offset [dict get $offsets $name]
+  set cells [expr {round(($offset - $macro_offset) / $delay_step)}]
+  set head [$copy findITerm CLK]
+  set change 0
+  if {$cells > 0} {
+    lassign [tilemem::centre $copy] x y
+    for {set index 0} {$index < $cells} {incr index} {
+      set delay_name "${tap_name}_delay[incr delay_index]"
+      set input [$head getNet]
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] $delay_name]
+      set output [odb::dbNet_create $block "${delay_name}_net"]
+      $output setSigType CLOCK
+      [$delay findITerm A] connect $input
+      [$delay findITerm Y] connect $output
+      $head disconnect
+      $head connect $output
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      lappend trim_nets $input $output
+      set head [$delay findITerm A]
+      incr change
+    }
+  } elseif {$cells < 0} {
+    # Delay cells of the clock tree stage drive the copy's clock pin
+    # directly, one after another
+    for {set index 0} {$index < -$cells} {incr index} {
+      set driver [[$head getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {_clock_tap_delay[0-9]+$} [[$driver getInst] getName]]} {
+        break
+      }
+      set delay [$driver getInst]
+      set output [$head getNet]
+      set input [[$delay findITerm A] getNet]
+      $head disconnect
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $output
+      $head connect $input
+      incr change -1
+    }
+    if {$change < 0} {
+      lappend trim_nets [$head getNet]
+    }
+  }
+  set line [format "macro_trim            %-22s offset %6.1f ps at SS, %+d delay cells" $name $offset $change]
+  puts $line
+  lappend trim_lines $line
+}
+
 # A hold check does not depend on the period, so one repair with the test
 # inputs released covers the functional and the shift mode
 repair_timing -hold -hold_margin $hold_slack_margin -setup_margin $setup_slack_margin -verbose
@@ -268,6 +378,10 @@ foreach net [$block getNets] {
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
     dict set changed $name $net
   }
+}
+# The trim's nets: a net that lost a delay cell keeps its pin count
+foreach net $trim_nets {
+  dict set changed [$net getName] $net
 }
 set destroyed 0
 dict for {name net} $changed {
@@ -408,6 +522,11 @@ foreach corner {slow fast} {
 }
 lappend summary_lines {*}[view_timing after]
 
+# Macro clock offsets on the output's extraction
+foreach inst $macros {
+  lappend trim_lines [format "macro_offset_after    %-22s offset %6.1f ps at SS" [$inst getName] [macro_offset $inst]]
+}
+
 lappend summary_lines "" \
   "hold_margin_ps        $hold_slack_margin" \
   "setup_margin_ps       $setup_slack_margin" \
@@ -421,7 +540,8 @@ lappend summary_lines "" \
   "rerouted_nets         $rerouted" \
   "access_rounds         $access_rounds" \
   "antenna_rounds        $antenna_rounds" \
-  "route_violations      $violations"
+  "route_violations      $violations" \
+  "" {*}$trim_lines
 set report [open $::env(REPORTS_DIR)/5_4_eco_repair.txt w]
 puts $report [join $summary_lines \n]
 close $report
