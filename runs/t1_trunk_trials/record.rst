@@ -132,3 +132,18 @@ On OpenRCX extraction at SS:
   (``signoff run signoff/tilemem.toml -D variant=t12 --only clocks``, 1,024 s) passes every item: port skew
   37.4 ps against 47.2 ps (r4: 49.3 ps), clock-pin slew 47.2 ps, gpu_clk mean arrival 266.7 ps at SS. Its one
   failure is the pending row for port skew, under which nothing failed (``t12_signoff_clocks.txt``).
+
+6. Correlation on trial t12
+===========================
+
+The own correlation record was made on t12's routed database (``make -o final correlation FLOW_VARIANT=t12
+RUN_NAME=t12``; ``t12_correlation.txt``), which has no cell added after global route. It fails on 9 of the
+200 worst paths (ratios up to 1.058; mean ratio 1.0048, mean absolute error 1.36%). All nine end at the
+enable pins of one fine gate, ``_128255_``, and its eight copies, and start at the input ``axi_wready``;
+they are short (220 to 226 ps), and global route reads each about 12.7 ps slow
+(``t12_correlation_path75.txt``): the port's net 3.4 fF at global route against 2.6 fF extracted, the two
+hold buffers' nets 3.1 and 1.3 fF against 2.8 and 1.1 fF, each cell 1 to 3 ps slower, and 2.4 ps on the
+INVx1 that drives the nine enable pins (13 fF, 200 ps slew). The error is in the short nets' capacitance
+at global route, which the per-layer fit of run f01 (capacitance per um, no term per net) does not hold;
+on these short paths it passes 5%. The release run r4's record failed on three of these nine paths too,
+besides paths through cells that its hold ECO stage added. No new fit was made here.
