@@ -145,5 +145,6 @@ they are short (220 to 226 ps), and global route reads each about 12.7 ps slow
 hold buffers' nets 3.1 and 1.3 fF against 2.8 and 1.1 fF, each cell 1 to 3 ps slower, and 2.4 ps on the
 INVx1 that drives the nine enable pins (13 fF, 200 ps slew). The error is in the short nets' capacitance
 at global route, which the per-layer fit of run f01 (capacitance per um, no term per net) does not hold;
-on these short paths it passes 5%. The release run r4's record failed on three of these nine paths too,
-besides paths through cells that its hold ECO stage added. No new fit was made here.
+on these short paths it passes 5%. In release run r4, three of the four misses were enable paths of the same
+fine gate, there through two cells that its hold ECO stage added after global route. No new fit was made
+here.
