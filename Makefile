@@ -35,6 +35,7 @@ help:
 	@echo "flow-setup-doc   figures of doc/flow_setup.rst (RECORD=runs/NAME)"
 	@echo "ci          what CI runs"
 	@echo "signoff     the whole sign-off run"
+	@echo "signoff-record  runs/signoff.csv from the last sign-off report (SIGNOFF_REPORT)"
 
 # ----------------------------------------------------------------------------
 # Reference model and test cases
@@ -508,3 +509,11 @@ signoff: final
 	$(MAKE) --no-print-directory -o final measure MEASURE_DATABASE=$(FLOW_RESULTS)/6_final.odb \
 	  MEASURE_SPEF=$(FLOW_RESULTS)/6_final.spef || { echo "signoff: measure failed"; status=1; }; \
 	exit $$status
+
+# The figure record that the sign-off command's record check compares with,
+# rewritten from a sign-off run's report: make signoff-record after a
+# release run, then commit runs/signoff.csv
+.PHONY: signoff-record
+
+signoff-record:
+	$(PYTHON) scripts/record_figures.py --report $(SIGNOFF_REPORT) --record runs/signoff.csv
