@@ -48,6 +48,7 @@ t8      2564486+     2       global route trial      +18.2     0          +7.5  
 t9      2564486+     2       clock tree trial        -24.2     -82.2      +7.8    n/a        n/a   12,141.5     t1_trunk_trials
 t11     2564486+     2       global route trial      +33.2     0          -1.5    0          n/a   12,141.5     t1_trunk_trials
 t12     4cd9e4b      2       routed, no hold ECO     +36.6     0          -13.4   0          0     12,141.5     t1_trunk_trials
+t13     6c3505a+     2       clock tree trial        -16.7     -34.9      +0.2    n/a        n/a   12,141.5     t1_trunk_trials
 ======= ============ ======= ======================= ========= ========== ======= ========== ===== ============ ======================
 
 The trial runs were made on the working tree before the commit that set ``LANES``; their figures are kept because
@@ -103,6 +104,8 @@ stage's (placement estimates) or global route's, except t12's, which was then ro
 ECO stage: its slack and hold are from the flow's final report on OpenRCX extraction (global route estimate:
 setup +29.7 ps, hold -11.0 ps at FF), its DRC column the router's count. Trial t10 was stopped in its clock tree stage when t9 showed
 the floor of the balancing unused; t6 was stopped in its clock tree stage when its scripts changed under it.
+Trial t13 ran the clock tree stage of commit 6c3505a with the scan chains reordered by clock leaf (described
+in its record) on the same placement; its global route was stopped, and the change was not kept.
 
 Run r4 is release 1.2, made from a clean checkout of commit 2564486 with the hold ECO stage; its slack and hold
 are from the flow's final report on OpenRCX extraction after that stage (sign-off: setup +10.3 ps, hold +1.9 ps

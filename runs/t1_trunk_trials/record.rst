@@ -148,3 +148,35 @@ at global route, which the per-layer fit of run f01 (capacitance per um, no term
 on these short paths it passes 5%. In release run r4, three of the four misses were enable paths of the same
 fine gate, there through two cells that its hold ECO stage added after global route. No new fit was made
 here.
+
+7. Trial t13: scan chains reordered by clock leaf
+=================================================
+
+The scan chains are stitched by location after placement, before the tree exists. On t12's routed database,
+2,149 of the 4,608 hold buffers drive a scan input (a count of the buffers named ``hold*`` by the first
+non-buffer load of their chain of buffers). Trial t13 ran the clock tree stage of commit 6c3505a on t12's
+placement with one change: after the macro taps and before the repair, each chain was traced from its scan
+input and its flops regrouped so that the flops of one clock leaf (one net on their clock pins) follow one
+another, the leaves in the order of their flops' mean position in the location order, the flops of a leaf in
+their location order, each synchronizer's first stage kept ahead of its second. On t12's clock tree database
+the same reordering passed ``scripts/scan_flush.py`` on all 16 chains. Its clock tree stage against t12's
+(``make -o place cts``, 4 threads):
+
+============================================== ================= =================
+At the clock tree stage, placement estimates   t12               t13
+============================================== ================= =================
+Hold endpoints below zero before repair (FF)   2,116             885
+Hold TNS before repair at FF                   -19,015.2 ps      -16,304.1 ps
+Hold repair, area added                        +1.4%             +0.9%
+Setup before repair at SS                      -125.5 ps         -201.0 ps
+Setup TNS before repair at SS                  -1,008.2 ps       -30,436.3 ps
+Buffers added by the slew and load repair      83 in 47 nets     1,812 in 559 nets
+Setup after repair at SS                       -13.5 ps          -16.7 ps
+============================================== ================= =================
+
+Grouping a chain by leaf halves the hold repair, but the leaves of a chain's strip overlap in y, so the chain
+runs back and forth across each leaf; the scan outputs (QN, which also drive the logic) take long wires, which
+slow functional paths and take 1,812 buffers. A reordering that keeps each step short (grouping by leaf only
+within a short stretch of the strip) was not tried. The global route of t13 was stopped and the change was
+not kept; the scan chains stay stitched by location.
+
