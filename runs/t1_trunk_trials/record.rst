@@ -165,7 +165,7 @@ the same reordering passed ``scripts/scan_flush.py`` on all 16 chains. Its clock
 ============================================== ================= =================
 At the clock tree stage, placement estimates   t12               t13
 ============================================== ================= =================
-Hold endpoints below zero before repair (FF)   2,116             885
+Hold endpoints found by the hold repair        2,116             885
 Hold TNS before repair at FF                   -19,015.2 ps      -16,304.1 ps
 Hold repair, area added                        +1.4%             +0.9%
 Setup before repair at SS                      -125.5 ps         -201.0 ps
