@@ -193,6 +193,8 @@ est::set_parasitics_src global_routing
 # delay cell's step from 100 ps, delay cells are added ahead of the macro's
 # tap gate copy, or taken out where the clock tree stage put some there.
 # The hold repair below then sees the trimmed clocks.
+# The script's own input and output are in the variables input and output,
+# so the trim names its nets otherwise.
 set macro_offset 100.0
 set delay_cell   BUFx2_ASAP7_75t_R
 set delay_step   27.0
@@ -248,17 +250,17 @@ foreach inst $macros {
     lassign [tilemem::centre $copy] x y
     for {set index 0} {$index < $cells} {incr index} {
       set delay_name "${tap_name}_delay[incr delay_index]"
-      set input [$head getNet]
+      set upstream_net [$head getNet]
       set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] $delay_name]
-      set output [odb::dbNet_create $block "${delay_name}_net"]
-      $output setSigType CLOCK
-      [$delay findITerm A] connect $input
-      [$delay findITerm Y] connect $output
+      set delay_net [odb::dbNet_create $block "${delay_name}_net"]
+      $delay_net setSigType CLOCK
+      [$delay findITerm A] connect $upstream_net
+      [$delay findITerm Y] connect $delay_net
       $head disconnect
-      $head connect $output
+      $head connect $delay_net
       $delay setLocation $x $y
       $delay setPlacementStatus PLACED
-      lappend trim_nets $input $output
+      lappend trim_nets $upstream_net $delay_net
       set head [$delay findITerm A]
       incr change
     }
@@ -271,12 +273,12 @@ foreach inst $macros {
         break
       }
       set delay [$driver getInst]
-      set output [$head getNet]
-      set input [[$delay findITerm A] getNet]
+      set delay_net [$head getNet]
+      set upstream_net [[$delay findITerm A] getNet]
       $head disconnect
       odb::dbInst_destroy $delay
-      odb::dbNet_destroy $output
-      $head connect $input
+      odb::dbNet_destroy $delay_net
+      $head connect $upstream_net
       incr change -1
     }
     if {$change < 0} {
