@@ -49,6 +49,7 @@ t9      2564486+     2       clock tree trial        -24.2     -82.2      +7.8  
 t11     2564486+     2       global route trial      +33.2     0          -1.5    0          n/a   12,141.5     t1_trunk_trials
 t12     4cd9e4b      2       routed, no hold ECO     +36.6     0          -13.4   0          0     12,141.5     t1_trunk_trials
 t13     6c3505a+     2       clock tree trial        -16.7     -34.9      +0.2    n/a        n/a   12,141.5     t1_trunk_trials
+r5      71d403e      2       routed, release 1.3     +37.4     0          +2.3    0          0     12,141.5     r5_release
 ======= ============ ======= ======================= ========= ========== ======= ========== ===== ============ ======================
 
 The trial runs were made on the working tree before the commit that set ``LANES``; their figures are kept because
@@ -110,4 +111,9 @@ in its record) on the same placement; its global route was stopped, and the chan
 Run r4 is release 1.2, made from a clean checkout of commit 2564486 with the hold ECO stage; its slack and hold
 are from the flow's final report on OpenRCX extraction after that stage (sign-off: setup +10.3 ps, hold +1.9 ps
 at FF), and its area is at placement.
+
+Run r5 is release 1.3, commit 71d403e, made with the ECO stage in a clone that started at 8b2e364 (the stages
+before the ECO stage have the same inputs in both; ``r5_release/record.rst``); its slack and hold are from the
+flow's final report on OpenRCX extraction after that stage (sign-off: setup +41.4 ps, hold -0.43 ps at FF on
+one endpoint), and its area is at placement, which equals t12's.
 

@@ -6,68 +6,61 @@ cycles over 512-bit ports, and on preemption drains the fragments in flight and 
 block by block, with its progress map over an AXI4 master port; a restore reads it back. It is implemented on
 ASAP7 at 1.06 GHz (943 ps) with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-<img src="runs/r4_release/layout.png" width="260" alt="Routed block, run r4 (release 1.2), without supply nets and wires: logic west, staging macros in the middle column, bank columns east; flops coloured by clock branch">
-<img src="runs/r4_release/clock_tree.png" width="260" alt="Clock tree of run r4 by branch: render green, save yellow, restore cyan, bank red, control magenta, trunk and reg_clk blue">
+<img src="runs/r5_release/layout.png" width="260" alt="Routed block, run r5 (release 1.3), without supply nets and wires: logic west, staging macros in the middle column, bank columns east; flops coloured by clock branch">
+<img src="runs/r5_release/clock_tree.png" width="260" alt="Clock tree of run r5 by branch: render green, save yellow, restore cyan, bank red, control magenta, trunk and reg_clk blue">
 
-**State: not signed off.** Release 1.2 is commit 2564486. `make signoff NUM_CORES=8 JOBS=10` on a clean
-checkout of that commit with an empty build folder (run r4, 213 minutes) took the RTL through the hold ECO stage
-to a filled GDS. Its sign-off command ended in **SIGNOFF FAIL**: 27 checks pass, among them rtl (open in
-release 1.1) and slack (setup +10.3 ps at SS; hold met at every corner, worst +1.9 ps at FF); clocks is open on
-port skew alone (49.3 ps against 47.2 ps at SS), under its pending row; and the record check failed, because
-`runs/signoff.csv` still held an earlier run's hold figure. Commit 458503f records r4's figures there and
-rewrites the pending list from r4; the sign-off command run again on r4's results in a clean clone of 458503f
-ends in **SIGNOFF OPEN**: 28 checks pass, and clocks is open on port skew alone, under its pending row. The
-own clock measurement fails on the macro clock offsets only (the insertion limit is met: 328.3 ps at SS,
-release 1.1 442.6 ps) and the own correlation record on 4 of 200 paths, so `make signoff` exits 2. Record in
-`runs/r4_release`.
-
-Commits after the release change the clock tree again; no full run has used them yet:
-- Each macro is clocked through a copy of its branch's root gate on the trunk and a buffer chain, the upper
-  tree buffers stand at the point of their group nearest to the root gate, and the balancing holds the
-  registers at 300 ps at least (commit 4cd9e4b). Trial t12, this flow on r4's placement at global route:
-  macro offsets 84.0 to 128.2 ps at SS (7 of 8 within 100 +/- 25 ps; r4 routed: 46.9 to 152.2 ps, 3 within),
-  latest register 322.5 ps, setup +29.7 ps. Routed in detail without the hold ECO stage and extracted: macro
-  offsets 78.5 to 128.1 ps (7 of 8 within; u_bank2 3.1 ps over), insertion 309.5 ps, setup +36.6 ps; port
-  skew not judged (`runs/t1_trunk_trials`).
+**State: not signed off.** Release 1.3 is commit 71d403e, made by run r5: `make signoff NUM_CORES=8 JOBS=10`
+with an empty build folder, on a clone that started at commit 8b2e364 and was moved on to 58a7d48 and then
+71d403e, each a change to the ECO stage's script alone, before that stage ran for the last time; make kept
+synthesis to routing as their inputs' content had not changed (`runs/r5_release/record.rst`). The ECO stage
+now trims the macro clock taps on the extraction before its hold repair. The sign-off command at the release
+commit ended in **SIGNOFF FAIL**: 26 checks pass, among them rtl and electrical; every item of clocks passes
+(port skew 37.8 ps against 47.2 ps at SS, clock-pin slew 48.1 ps at TT), but the check failed on the port skew
+pending row, under which nothing failed any more; slack fails on one hold endpoint by 0.43 ps at FF (from the
+port `scan_in[10]`; setup +41.4 ps at SS); record failed on release 1.2's setup figure. Commit e0839aa records
+r5's figures and lists the hold endpoint as pending; the sign-off command run again on r5's results in a clean
+clone of e0839aa ends in **SIGNOFF OPEN**: 28 checks pass, clocks and record among them, and slack is open on
+that endpoint alone. The own clock measurement passes (insertion 308.4 ps at SS, every macro offset within
+100 +/- 25 ps, 78.3 to 108.8 ps); the own correlation record fails on 9 of 200 paths, so `make signoff` exits 2.
 
 ## Targets and results
 
 Each figure names its run; runs and their commits are listed in `runs/runs.rst`, and each run's record is in its
-folder under `runs/`. Run r4 is release 1.2 (commit 2564486); run r2 is release 1.1 (commit 5a01ac8), and run
-c1 (flow of commit 7977b15) an earlier full run, given where they differ. Bench, coverage and mutant figures
-come from run r4's sign-off at the release commit.
+folder under `runs/`. Run r5 is release 1.3 (commit 71d403e); run r4 is release 1.2 (commit 2564486) and run
+r2 release 1.1 (commit 5a01ac8), given where they differ. Bench, coverage and mutant figures come from run r5's
+sign-off at the release commit.
 
-| Target | Limit | Release 1.2, run r4 | Other runs | Source |
+| Target | Limit | Release 1.3, run r5 | Other runs | Source |
 |---|---|---|---|---|
 | Save of an uncompressed tile | 1,150 cycles | 1,086 cycles | same in all | bench, `raw_drain_cycles` |
 | Save of the slowest compressed tile | 1,150 cycles | 1,103 cycles | same in all | bench, `slow_drain_cycles` |
 | Quad read latency | 5 cycles | 4 cycles | same in all | bench, `quad_read_cycles` |
-| Setup at SS, routed and extracted | met | met, +10.3 ps | r2 +18.6 ps, c1 +18.0 ps | sign-off `slack` |
-| Hold at FF, TT and SS, routed and extracted | met | met, worst +1.9 ps (hold ECO stage: 308 cells, route clean) | r2 +1.2 ps; r1 (release 1.0, no ECO): -21.4 ps at FF | sign-off `slack` |
-| Port skew, 5% of the period | 47.2 ps | 49.3 ps at SS (57 of 2,900 port registers over); met at TT and FF | r2 59.8 ps; c1 met | sign-off `clocks` |
-| Clock-pin slew at TT | 60 ps | met, 48.2 ps | r2: 2 pins over (165.2 ps) | sign-off `clocks` |
-| Slew, capacitance, fan-out in both modes | clean | clean | clean in r2, c1 | sign-off `electrical` |
-| Clock insertion delay at SS | 350 ps | met, 328.3 ps (bank); trunk 49.5 ps to every root gate | r2 442.6 ps; c1 379.2 ps | `make clock-measure` |
-| Macro clock offset at SS | 100 +/- 25 ps | 46.9 to 152.2 ps, 5 of 8 outside | r2 58.6 to 140.4 ps; trial t12 (routed, no hold ECO) 78.5 to 128.1 ps | `make clock-measure`, `runs/t1_trunk_trials` |
-| Flops behind a clock gate | 95% at least | 99.85% | 99.85% in r2 | `make measure` |
-| Placed standard cells | corrected to the frozen RTL's count (plan, section 9) | 86,006 in the final netlist, 308 of them from the hold ECO stage; 75,171 synthesized | r2 85,945 | sign-off `size`, `5_4_eco_repair.txt` |
-| Utilization | 54% | 57.86% routed | r2 57.65% | `make measure` |
-| SLVT share | 35% at most | 2.81% | r2 3.52% | `make measure` |
-| Idle power / sustained-save power | 15% at most | 14.03% | r2 13.92% | `make power-final` |
-| Global-route delay against extracted, 200 worst paths | each within 5% | 196 of 200; ratios 0.946 to 1.053 (3 of the 4 pass two cells added after global route) | r2 199, r1 198 | `make correlation` |
-| Stage optimism against routed timing | within each stage's margin | place -14.6, cts -26.3, grt -10.1 ps against 100, 60, 45 | within in r2, r1 | `make correlation` |
-| Global route overflow | none | none | none in r2, c1 | global route log |
-| Die outline | 39,446 um2 at most | 157.015 x 251.224 um, 39,445.9 um2 | same in r2 | sign-off `goals` |
+| Setup at SS, routed and extracted | met | met, +41.4 ps | r4 +10.3 ps, r2 +18.6 ps | sign-off `slack` |
+| Hold at FF, TT and SS, routed and extracted | met | -0.43 ps at FF on 1 of 35,126 endpoints (`scan_in[10]` to `u_progress.map[899]_reg/SI`), pending; TT +3.3 ps, SS +3.9 ps (ECO stage: 15 cells, route clean) | r4 +1.9 ps (308 ECO cells); r2 +1.2 ps | sign-off `slack` |
+| Port skew, 5% of the period | 47.2 ps | met, 37.8 ps at SS | r4 49.3 ps (57 over); r2 59.8 ps | sign-off `clocks` |
+| Clock-pin slew at TT | 60 ps | met, 48.1 ps | r4 48.2 ps | sign-off `clocks` |
+| Slew, capacitance, fan-out in both modes | clean | clean | clean in r4, r2 | sign-off `electrical` |
+| Clock insertion delay at SS | 350 ps | met, 308.4 ps (save); registers from 227.7 ps, branch means within 14.4 ps | r4 328.3 ps; r2 442.6 ps | `make clock-measure` |
+| Macro clock offset at SS | 100 +/- 25 ps | met, 78.3 to 108.8 ps, all 8 | r4 46.9 to 152.2 ps, 5 outside | `make clock-measure` |
+| Flops behind a clock gate | 95% at least | 99.85% | 99.85% in r4 | `make measure` |
+| Placed standard cells | corrected to the frozen RTL's count (plan, section 9) | 84,712 in the final netlist, 15 of them from the ECO stage; 75,171 synthesized | r4 86,006 | sign-off `size`, `5_4_eco_repair.txt` |
+| Utilization | 54% | 57.60% routed | r4 57.86% | `make measure` |
+| SLVT share | 35% at most | 2.89% | r4 2.81% | `make measure` |
+| Idle power / sustained-save power | 15% at most | 13.82% | r4 14.03% | `make power-final` |
+| Global-route delay against extracted, 200 worst paths | each within 5% | 191 of 200; ratios 0.961 to 1.063 (the 9 misses: one input's paths to one fine gate's enables) | r4 196, r2 199 | `make correlation` |
+| Stage optimism against routed timing | within each stage's margin | place -31.3, cts -51.0, grt -7.8 ps against 100, 60, 45 | within in r4, r2 | `make correlation` |
+| Global route overflow | none | none | none in r4, r2 | global route log |
+| Die outline | 39,446 um2 at most | 157.015 x 251.224 um, 39,445.9 um2 | same in r4, r2 | sign-off `goals` |
 | RTL coverage | 90% lines and branches | 99.75% and 99.55% | | sign-off `coverage` |
-| Mutants | the bar | 90% (control 95%); 4 survivors argued equivalent (doc/review.rst, section 3) | same in r2 | sign-off `mutants` |
+| Mutants | the bar | 90% (control 95%); 4 survivors argued equivalent (doc/review.rst, section 3) | same in r4 | sign-off `mutants` |
 | Protocol models | no error | both models clean; 8 broken variants each caught | | `make model` |
 | Scan chains: trace and flush on the final netlist | 16 chains | 16 chains, 0 errors | | `make scan-flush` |
-| Hand-off views read back | match | not built from r4 | c1: Liberty against the block's boundary timing within 2.6 ps at every corner | `make handoff-check` |
-| RTL against the final netlist | pass | pass, every item | r2: 189 RTL registers without a partner | sign-off `rtl` |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN (clocks: port skew) on r4's results with the pending list and figure record of commit 458503f; SIGNOFF FAIL at the release commit (record) | r2: SIGNOFF OPEN (rtl, clocks) | `runs/r4_release/signoff_verdict_summary.txt` |
-| Static IR drop at SS | 2% | 0.90% VDD, 0.77% VSS | r2 1.11% VDD, 0.99% VSS | sign-off `ir` |
-| Power at SS (workload run) | none stated | 49.08 mW | r2 49.57 mW | sign-off `power` |
-| DRC, LVS, routing, grid, macros, placement, crossings, equivalence, gate-level simulation | pass | pass | pass in r2, c1 | sign-off |
+| Hand-off views read back | match | not built from r5 | c1: within 2.6 ps at every corner | `make handoff-check` |
+| RTL against the final netlist | pass | pass, every item | r4 pass | sign-off `rtl` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN on r5's results with the pending list and figure record of commit e0839aa; SIGNOFF FAIL at the release commit (slack, and the stale port skew row and figure record) | r4: SIGNOFF OPEN (clocks) | `runs/r5_release/signoff_verdict_summary.txt` |
+| Static IR drop at SS | 2% | 0.89% VDD, 1.07% VSS | r4 0.90% VDD, 0.77% VSS | sign-off `ir` |
+| Power at SS (workload run) | none stated | 49.02 mW | r4 49.08 mW | sign-off `power` |
+| DRC, LVS, routing, grid, macros, placement, crossings, equivalence, gate-level simulation | pass | pass | pass in r4, r2 | sign-off |
 
 ## What is closed and what is open
 
@@ -76,44 +69,42 @@ Murphi models (`make model`, interface section 9), each counterexample of a brok
 and the outcome stated wherever two requests meet (interface section 7, each with its directed case); the full
 RTL at LANES = 2 with the bench passing at 2, 3 and 4 lanes; reference model and generated cases; constraints
 for both modes; the technology set-up with per-layer R and C and per-cut via R fitted on run f01 and installed
-(`doc/flow_setup.rst`, whose figures are from run r2); floorplan with the die fixed at the outline of RTL
-freeze (goal met on runs r1, r2 and r4), placement, scan (16 chains); global and detailed routing without
-overflow or router violations, fill and GDS; setup and hold at every corner with the hold ECO stage (runs r2
-and r4; the stage routes every signal net again and fails on any router violation, `tests/eco` shows the
-check stop a route left at 49 violations); every electrical item in both modes; clock-pin slew and clock
-insertion (run r4: 48.2 ps at TT, 328.3 ps at SS); RTL against the final netlist (run r4, every item); the
-hand-off views with their read-back from run c1 (`make handoff`, `make handoff-check`; `doc/integration.rst`).
+(`doc/flow_setup.rst`, whose figures are from run r2); floorplan with the die fixed at the outline of RTL freeze (goal
+met on runs r1, r2, r4 and r5), placement, scan (16 chains); global and detailed routing without overflow or
+router violations, fill and GDS; setup at every corner; hold at TT and SS, and at FF on every endpoint but one
+(run r5; the ECO stage routes every signal net again and fails on any router violation, `tests/eco` shows the
+check stop a route left at 49 violations); every electrical item in both modes; the clock tree: port skew,
+clock-pin slew, insertion and macro offsets (run r5: 37.8 ps, 48.1 ps at TT, 308.4 ps and 78.3 to 108.8 ps at
+SS); RTL against the final netlist (run r5, every item); the hand-off views with their read-back from run c1 (`make handoff`, `make handoff-check`; `doc/integration.rst`).
 
 Open, each with its best figure, cause and the attempts made:
-- Macro clock offsets (own clock measurement). Release 1.2: 46.9 to 152.2 ps at SS, 5 of 8 outside
-  100 +/- 25 ps. Cause: at the release commit each macro is tapped from its root gate's output, which comes after
-  the root gate and its balancing delay cells; the far bank macros (u_bank1, u_bank3, 155 um from the clock
-  centre) cannot be reached 100 ps ahead of their interface registers from there. Attempts: taps on the
-  branch's own nets (runs f01, c1, r1, r2: 58.6 to 140.4 ps in r2); run c2's gate copies on the tree builder's
-  trunk (83 to 131 ps on estimates, not routed); trials t4 to t12 (`runs/t1_trunk_trials`). Best: trial t12,
-  the flow of commit 4cd9e4b, routed without the hold ECO stage: 78.5 to 128.1 ps on extraction (7 of 8
-  within; u_bank2 3.1 ps over), not yet through a full run.
-- Port skew (sign-off `clocks`, pending). Release 1.2: 49.3 ps at SS against 47.2 ps on 57 of 2,900 port
-  registers; met at TT and FF. Cause: the render branch's registers (213.7 to 260.5 ps) are early against the
-  bank and save branches (up to 328.3 ps), since the balancing pads a clock cell only by what every register
-  below it can take and keeps the early registers of mixed leaves. Met on run c1; r2 59.8 ps; trial c4d 47.7
-  ps. The flow after r4 holds every branch's target at 300 ps at least; its effect on port skew has not been
-  measured on extraction (trial t12's global route estimate spans 237.9 to 322.5 ps).
-- Correlation (own record). Release 1.2: 4 of the 200 worst paths differ by more than 5% between global route
-  and extraction (0.946 to 1.053). Three end at the enable pins of one fine gate and two of its copies and pass
-  two cells that the hold ECO stage added after global route, so their global route timing lacks those cells;
-  the fourth, to the output axi_bready, is 5.3% pessimistic at global route. Stage optimism is within every
-  margin. The wire RC is still the fit of run f01; no new fit was made (r2: 1 path, r1: 2, c1: 12).
+- Hold at FF (sign-off `slack`, pending). Release 1.3: -0.43 ps on one endpoint, the port path from
+  `scan_in[10]` through its port buffer to `u_progress.map[899]_reg/SI`. Sign-off times a port from the
+  register nearest the mean clock arrival on the final extraction (155.2 ps at FF here); the ECO stage times it
+  from the reference register that the routed database's constraints fixed before routing, and left this path
+  at +5.0 ps on its own view and +2.3 ps on the flow's report. The fix is for the ECO stage to read the mode
+  constraints again after its extraction, as sign-off does; not made. Best: r4 +1.9 ps (308 ECO cells).
+- Correlation (own record). Release 1.3: 9 of the 200 worst paths differ by more than 5% between global route
+  and extraction (1.059 to 1.063; mean ratio 1.0036, mean absolute error 1.45%). All nine run from the input
+  `axi_wready` through two hold buffers to the enable pins of the fine gate `_128255_` and its eight copies:
+  short paths (219 to 225 ps) on which global route reads each short net's capacitance high (the port's net
+  3.4 fF against 2.6 fF extracted in trial t12, `runs/t1_trunk_trials/t12_correlation_path75.txt`), about
+  13 ps in all. The per-layer fit of run f01 gives capacitance per um and no term per net; no new fit was made.
+  Stage optimism is within every margin. r4: 4 paths, r2: 1, r1: 2, c1: 12.
+- Clock slew inside the tree at SS: the own measurement reads up to 100.4 ps at SS on a tree buffer's input
+  (`u_cg_restore_u_icg_tree_2_3/A`, after a long upper-level net); the SDC sets no clock-path slew limit, the
+  sign-off bar (60 ps at the register clock pins at TT) is met, and the register clock pins at SS are not
+  measured apart.
 - A finding of the directed bench (case `preempt_after_restore_error`): a preemption that follows a failed
   restore saves a tile with an all-zero map, and the save's status code replaces the restore's READ_ERR or
   FORMAT in STATUS, so software no longer sees the restore's error. The requirements do not decide this.
 - The scan chains are stitched by location after placement and not reordered by clock leaf after the tree.
-- The hand-off views, `doc/integration.rst` and the flow set-up figures are from earlier runs (c1, r2); they
-  were not rebuilt from r4.
-
-The own measurement scripts fail `make signoff` on these misses: the clock measurement on the offsets, the
-correlation script on the four paths. Each was seen to fail on a bad input (records of f01 and of the commits
-that added them; `make test-route-check` for the hold ECO stage's route check).
+  Trial t13 regrouped each chain by leaf at the clock tree stage: half the hold repair, but long scan wires
+  (1,812 repair buffers, setup TNS -30.4 ns before repair); not kept (`runs/t1_trunk_trials`, section 7).
+- The hand-off views, `doc/integration.rst` and the flow set-up figures are from earlier runs (c1, r2); they were not rebuilt from r5.
+The own correlation script fails `make signoff` on the nine paths. Each own script was seen to fail on a bad
+input (records of f01 and of the commits that added them; `make test-route-check` for the ECO stage's route
+check).
 
 ## Tools
 
@@ -128,8 +119,9 @@ Verilator, Icarus Verilog, KLayout and Python 3; `make model` installs Debian's 
     make model         # Murphi protocol models and their broken variants (not in CI)
     make place         # synthesis, floorplan and placement into build/flow
     make early         # sign-off constraint and tap check of the placed database
-    make final         # clock tree, routing, hold ECO stage, fill and GDS (FLOW_ECO=0 leaves the ECO out)
+    make final         # clock tree, routing, ECO stage (macro clock trim, hold), fill and GDS (FLOW_ECO=0 leaves it out)
     make signoff       # the sign-off command on FLOW_VARIANT's final database, then the own measurements below
+    make signoff-record # runs/signoff.csv rewritten from the last sign-off report
     make scan-flush    # own chain trace and flush simulation on the final netlist
     make clock-measure # own clock tree measurement by branch, corner and mode
     make power-final   # own idle and sustained-save power on the final netlist
@@ -144,14 +136,14 @@ Verilator, Icarus Verilog, KLayout and Python 3; `make model` installs Debian's 
     make handoff       # hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) into build/handoff
     make handoff-check # each hand-off view read back and compared (doc/integration.rst, section 2)
 
-Release 1.2 was made as `make signoff NUM_CORES=8 JOBS=10` on a clean clone of commit 2564486 with an empty
-build folder (213 minutes: the flow to GDS, of it detailed routing 57 and the hold ECO stage's route 43, then the
-sign-off command and the own measurements), followed by `signoff run signoff/tilemem.toml -D variant=base` on
-the same results in a clean clone of commit 458503f, whose pending list and figure record are written from r4;
-`runs/r4_release/record.rst` holds both verdicts. Releases 1.1 (commit 5a01ac8, run r2, `runs/r2_release`,
-SIGNOFF OPEN) and 1.0 (commit 5850d9b, run r1, `runs/r1_release`, SIGNOFF FAIL) came before. Commits after
-2564486 change the clock tree, the records and the documents; the hand-off views and `doc/integration.rst`
-are built from run c1.
+Release 1.3 was made as `make signoff NUM_CORES=8 JOBS=10` with an empty build folder (run r5; the flow to
+GDS, of it detailed routing 51 minutes and the ECO stage's route about 40, then the sign-off command and the own
+measurements: 141 minutes to the ECO stage's first stop, then 94 minutes from the ECO stage on), followed by
+`signoff run signoff/tilemem.toml -D variant=base --out build/signoff/verdict` on the same results in a clean
+clone of commit e0839aa, whose pending list and figure record (`make signoff-record`) are written from r5;
+`runs/r5_release/record.rst` holds both verdicts and how the run was made. Releases 1.2 (commit 2564486, run
+r4, `runs/r4_release`, SIGNOFF OPEN), 1.1 (commit 5a01ac8, run r2) and 1.0 (commit 5850d9b, run r1) came
+before.
 
 A flow run is named by `FLOW_VARIANT` (default `base`); `make signoff FLOW_VARIANT=c1` judges run c1. The
 documents are in `doc/`: the plan (`plan.rst`, the specification with floorplan, clocking, sizes and margins),
@@ -160,6 +152,6 @@ notes (`integration.rst`) and the flow set-up record (`flow_setup.rst`).
 
 `.ci/run` runs `make ci`: the tests beside the flow through placement with its floorplan check, then the
 measurements on the placed database beside the early sign-off. From a clean clone with an empty build folder and
-an empty HOME it took 17 min 23 s (`NUM_CORES=4 JOBS=4`, commit f35ed5d; later commits change the records,
+an empty HOME it took 15 min 44 s (`NUM_CORES=4 JOBS=4`, commit 71d403e; later commits change the records,
 the documents and the pending list). The flow to GDS (about 2 hours on eight
 threads) and the whole sign-off run (about 30 minutes at -j 10) are left out of CI.
