@@ -315,7 +315,10 @@ Trials t1 to t12 (``runs/t1_trunk_trials/record.rst``) found that the tree build
 built a three-level trunk to them; the own trunk took the latest register from 377.9 to 302.2 ps at the clock
 tree stage (trial t3, the flow of release run r4), and r4 met the insertion limit on extraction (328.3 ps
 at SS, ``runs/r4_release/record.rst``). The nearest-point rule, the gate copies with their chains
-and the 300 ps floor came after r4 (trials t11 and t12); no full run has used them yet.
+and the 300 ps floor came after r4 (trials t11 and t12), and the ECO stage's trim after t12. Release run r5
+(``runs/r5_release/record.rst``) is the first full run with all of them: every register within 308.4 ps at SS,
+every macro offset within 100 +/- 25 ps (78.3 to 108.8 ps, the trim adding one delay cell for u_bank2 and one
+for u_wstage_lo), and port skew 37.8 ps at SS.
 
 6.2 Power grid
 --------------
