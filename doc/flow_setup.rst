@@ -164,12 +164,20 @@ Run r1 (release 1.0) is the second run with the fit installed (``runs/r1_release
 200 paths more than 5% apart (ratios 0.952 to 1.062); its optimism (place -11.1 ps, cts -40.6 ps, grt -10.6 ps)
 lies within c1's derived margins of 85, 60 and 20 ps.
 
-Run r2 (release 1.1, the final run) is the third, and its record (``runs/r2_release/correlation.txt``) is the
-correlation record that the next blocks take over: 1 of the 200 paths more than 5% apart (ratios 0.955 to 1.060,
-mean absolute error 1.39%; the worst is the path to preempt_ack), so the first correlation result is still not
-met; every stage was within its margin (place -12.2 ps, cts -41.7 ps, grt -11.7 ps), so the second is met. The
-margins that r2 derives (place 90 ps, cts 80 ps, grt 30 ps) are not installed. The table below is from run r2's
-record.
+Run r2 (release 1.1) is the third: 1 of the 200 paths more than 5% apart (ratios 0.955 to 1.060, mean
+absolute error 1.39%; the worst is the path to preempt_ack); every stage within its margin (place -12.2 ps,
+cts -41.7 ps, grt -11.7 ps). Run r4 (release 1.2) missed on 4 paths (0.946 to 1.053), three of them through
+cells that its hold ECO stage added after global route.
+
+Run r5 (release 1.3, the final run) is the latest, and its record (``runs/r5_release/correlation.txt``) is the
+correlation record that the next blocks take over: 9 of the 200 paths more than 5% apart (ratios 1.059 to
+1.063 among them; all 200 from 0.961 to 1.063, mean ratio 1.0036, mean absolute error 1.45%), so the first
+correlation result is not met. The nine run from the input axi_wready through two hold buffers to the enable
+pins of one fine gate and its copies; they are short (219 to 225 ps), and global route reads each of their
+short nets' capacitance high (3.4 fF against 2.6 fF extracted on the port's net of trial t12,
+``runs/t1_trunk_trials/t12_correlation_path75.txt``), which the per-layer capacitance per um of the fit does
+not hold. Every stage was within its margin (place -31.3 ps, cts -51.0 ps, grt -7.8 ps), so the second result
+is met. The margins that r5 derives are not installed. The table below is from run r5's record.
 
 .. include:: flow_setup_figures.rst
    :start-after: .. begin margins

@@ -68,8 +68,8 @@ which a clock tree tool can read to balance the core's tree against the block (s
 checks against their clock, not the 943 ps maximum delay from the pin that the block's own constraints use.
 VDD and VSS appear as input pins without arcs.
 
-``write_timing_model`` gives each output one clock-to-output, the latest. In run c1 the earliest was up to
-155 ps sooner at FF and 218 ps at SS (read-back report), so a model alone would hide hold misses at the
+``write_timing_model`` gives each output one clock-to-output, the latest. In run r5 the earliest was up to
+131 ps sooner at FF and 215 ps at SS (read-back report), so a model alone would hide hold misses at the
 block's outputs. ``tilemem_CORNER_early.lib`` moves each output's clock-to-output tables, rise and fall apart,
 to the earliest that the block's own timing gives at that corner, nominal and into 5 fF. Every other arc is the
 model's. Read the pair as
@@ -85,7 +85,8 @@ model's. Read the pair as
   and the latest and earliest clock-to-output at the outputs are compared with the block's own timing at its
   boundary, from the final database with the SPEF at the same corner, timed the same way. The tolerance is
   3 ps: the model's load table leaves out the block's own wire to each output, which in run c1 made its
-  clock-to-output up to 2.6 ps early. The clock tree path arcs are compared with the block's clock latency.
+  clock-to-output up to 2.6 ps early, and in run r5 3.55 ps early at FF on ``bl_rsp_data[372]`` and
+  ``bl_rsp_data[375]``, so the read-back of r5's views fails on those four figures (section 9). The clock tree path arcs are compared with the block's clock latency.
 * The pins of the LEF, the Liberty, both netlists and the GDS labels against each other, with signal pins on M2
   to M7 only, VDD and VSS on M8 and M9, obstructions on M1 to M7.
 * The GDS in KLayout: one top cell ``tilemem``, its extent equal to the LEF's SIZE, every layer named in the
@@ -161,7 +162,7 @@ no root gate.
 -------------------
 
 The core balances its tree against the block's insertion delay. The specification sets that delay at 350 ps at
-most at SS for every branch, and run c1 misses it on the save branch (section 9).
+most at SS for every branch; run r5 meets it on every branch, 308.4 ps at most (save branch).
 
 .. include:: integration_figures.rst
    :start-after: .. begin clock
@@ -242,16 +243,16 @@ most 15% of its power in a sustained save.
 9. Open items that reach the integration
 ========================================
 
-The following misses and limits of run c1, whose figures this document gives, affect the core. The first
-three stand in ``signoff/pending`` with their figures.
+The following misses and limits of run r5 (release 1.3), whose figures this document gives, affect the core.
+The first stands in ``signoff/pending`` with its figures.
 
-* Clock insertion: the save branch reaches 379.2 ps at SS against 350 ps, from one leaf routed around a bank
-  column's end; the bank branch reaches 349.5 ps and the others 314.3 ps at most. The core must balance against
-  the latest figure of section 4.2.
-* Hold: -17.5 ps at FF on 18 paths inside the block, mostly scan shift paths, -4.2 ps at TT on one, and -0.6 ps
-  at SS from input ``axi_rdata[55]``; the core's input timing of that port should keep 1 ps above the budget of
-  section 5 until the hold ECO stage completes.
-* Macro clock offsets of 58 to 60 ps on three macros, against about 100 ps; the macros' hold at FF is met.
+* Hold: -0.43 ps at FF on one endpoint, the port path from ``scan_in[10]`` to a scan input; every other
+  endpoint meets hold at every corner. The core's scan input timing of that port should keep 1 ps above the
+  budget of section 5.
+* Read-back of the views: at FF the Liberty model's clock-to-output of ``bl_rsp_data[372]`` and
+  ``bl_rsp_data[375]`` is 3.55 ps earlier than the block's own timing into 5 fF (tolerance 3 ps; the model's
+  load table leaves out the block's wire to each output). The core should allow 4 ps more clock-to-output on
+  those two outputs at FF; every other figure matches within 3 ps at every corner.
 * The SRAM models are typical only, so every figure that passes through a macro is an estimate at SS and FF.
 * The timing model is made in functional mode only. The core times scan shift with the netlist, the SPEF and
   ``tilemem_shift.sdc``.

@@ -2,12 +2,12 @@
 .. integration_figures.rst  Figures of the integration notes, generated
 .. ----------------------------------------------------------------------------
 
-.. Written by scripts/handoff/integration_doc.py (make integration-doc DOC_RUN=c1);
+.. Written by scripts/handoff/integration_doc.py (make integration-doc DOC_RUN=r5);
 .. do not edit. doc/integration.rst includes each part.
 
 .. begin run
 
-Figures come from run c1: its final database, the hand-off views and their read-back, the own clock and power measurements and the sign-off static drop analysis of that run.
+Figures come from run r5: its final database, the hand-off views and their read-back, the own clock and power measurements and the sign-off static drop analysis of that run.
 
 .. end run
 
@@ -42,8 +42,8 @@ Clock gpu_clk        gpu_clk                                                    
 Clock reg_clk        reg_clk                                                                                        input  1    south M5    40.33  40.33
 Resets               rst_gpu_n, rst_reg_n                                                                           input  2    south M5    75.56  76.52
 Test mode            scan_en, test_mode                                                                             input  2    south M5    77.53  78.49
-Scan chains          scan_in                                                                                        input  16   south M5    79.55  152.41
-Scan chains          scan_out                                                                                       output 16   south M5    82.00  154.86
+Scan chains          scan_in                                                                                        input  16   south M5    79.55  152.36
+Scan chains          scan_out                                                                                       output 16   south M5    82.00  154.81
 ==================== ============================================================================================== ====== ==== ===== ===== ====== ======
 
 .. end pins
@@ -86,12 +86,12 @@ west logic        VSS M9    21     28.41 33.41 38.41    28.60 63.86 99.11 134.36
 
 The static drop of the block at SS, with the stated macro powers and ideal supplies at the feed points, is given below against the specification's limit of 2% per rail. The drops of the levels add, so the grid above the block must keep within the remainder at the feed points.
 
-==== ===== ==== ================================================== ============== ==========
-Rail Drop  mV   Worst instance (x, y um)                           Share of limit Left above
-==== ===== ==== ================================================== ============== ==========
-VDD  0.89% 5.58 u_wstage_lo.u_macro (77.48, 226.368)               44%            1.11%
-VSS  0.82% 5.16 u_bank0_u_macro_clock_tap_source (119.556, 120.42) 41%            1.18%
-==== ===== ==== ================================================== ============== ==========
+==== ===== ==== ============================================ ============== ==========
+Rail Drop  mV   Worst instance (x, y um)                     Share of limit Left above
+==== ===== ==== ============================================ ============== ==========
+VDD  0.89% 5.58 u_wstage_lo.u_macro (77.48, 226.368)         44%            1.11%
+VSS  1.07% 6.74 u_bank3_u_macro_clock_tap_1 (119.556, 121.5) 53%            0.93%
+==== ===== ==== ============================================ ============== ==========
 
 .. end drop
 
@@ -99,36 +99,36 @@ VSS  0.82% 5.16 u_bank0_u_macro_clock_tap_source (119.556, 120.42) 41%          
 
 The insertion delay of each branch, from the clock port to the register clock pins with the extracted parasitics, is given below in ps at SS and FF from the own clock measurement, each latency taken midway between its early and late arrival under the constraints' 5% OCV. The root gate column gives the latency at the clock pin of the branch's root gate.
 
-====== ========= ===== ========= ===== ===== ===== =====
+====== ========= ===== ========= ===== ===== ===== ====
 Corner Branch    Flops Root gate Min   Mean  Max   Skew
-====== ========= ===== ========= ===== ===== ===== =====
-SS     render    5454  81.5      238.5 264.2 284.1 45.7
-SS     save      4930  86.6      257.0 301.5 379.2 122.2
-SS     restore   4512  124.6     284.0 296.5 314.3 30.4
-SS     bank      1068  84.0      258.8 290.1 349.5 90.7
-SS     ctrl      176   146.7     261.9 293.1 309.7 47.8
-SS     always_on 70    -         263.0 279.7 302.0 39.0
-SS     reg_clk   151   -         93.3  97.6  101.4 8.2
-FF     render    5454  56.3      156.7 172.9 184.1 27.4
-FF     save      4930  59.8      169.7 202.0 272.6 102.9
-FF     restore   4512  80.8      178.4 187.2 200.3 21.9
-FF     bank      1068  57.4      173.5 192.3 241.5 68.1
-FF     ctrl      176   91.5      164.7 185.7 192.8 28.1
-FF     always_on 70    -         153.6 166.4 195.5 41.9
-FF     reg_clk   151   -         60.8  64.3  67.0  6.2
-====== ========= ===== ========= ===== ===== ===== =====
+====== ========= ===== ========= ===== ===== ===== ====
+SS     render    5463  79.4      227.7 258.9 283.0 55.3
+SS     save      5031  79.9      231.3 273.3 308.4 77.1
+SS     restore   4578  80.1      235.3 262.9 286.7 51.5
+SS     bank      1068  103.4     241.3 272.4 283.6 42.3
+SS     ctrl      176   107.0     244.7 270.5 285.6 41.0
+SS     always_on 70    -         270.7 272.8 275.8 5.1
+SS     reg_clk   151   -         85.1  89.2  92.3  7.2
+FF     render    5463  48.4      146.8 164.9 182.1 35.3
+FF     save      5031  48.7      149.9 176.2 197.8 47.9
+FF     restore   4578  49.5      150.7 164.0 178.2 27.6
+FF     bank      1068  60.5      148.4 174.4 183.8 35.4
+FF     ctrl      176   62.7      146.5 169.4 173.2 26.7
+FF     always_on 70    -         162.1 168.9 171.1 9.0
+FF     reg_clk   151   -         55.1  58.1  60.3  5.2
+====== ========= ===== ========= ===== ===== ===== ====
 
 The Liberty models carry the insertion delay as clock tree path arcs on each clock port, without OCV, from the earliest to the latest clock pin of the domain (macro clock pins included). They are given below in ps.
 
 ====== ======= ======== ======
 Corner Clock   Earliest Latest
 ====== ======= ======== ======
-SS     gpu_clk 171.3    371.6
-SS     reg_clk 78.2     91.6
-TT     gpu_clk 133.9    306.1
-TT     reg_clk 62.5     72.9
-FF     gpu_clk 113.8    272.3
-FF     reg_clk 54.4     63.3
+SS     gpu_clk 147.1    302.2
+SS     reg_clk 72.3     84.5
+TT     gpu_clk 111.9    234.4
+TT     reg_clk 56.9     66.4
+FF     gpu_clk 92.6     197.5
+FF     reg_clk 48.9     57.1
 ====== ======= ======== ======
 
 .. end clock
@@ -156,50 +156,50 @@ The block's timing at its pins is given below for each interface in ps, counted 
 ==================== ======= ======= ========== ============ ========== ============= ===============
 Interface            Clock   Outside Outside ps In latest SS In hold FF Out latest SS Out earliest FF
 ==================== ======= ======= ========== ============ ========== ============= ===============
-Blend write          gpu_clk 40%     377        872.8        141.4      681.5         279.7
-Blend read request   gpu_clk 40%     377        779.2        137.2      679.6         278.9
-Blend read response  gpu_clk 40%     377        839.4        100.2      692.7         236.8
-AXI4 write address   gpu_clk 55%     519        1032.5       137.8      600.9         256.7
-AXI4 write data      gpu_clk 55%     519        959.6        139.5      588.1         247.0
-AXI4 write response  gpu_clk 55%     519        973.2        131.8      594.5         263.1
-AXI4 read address    gpu_clk 55%     519        1058.8       132.4      594.0         237.3
-AXI4 read data       gpu_clk 55%     519        1013.8       143.1      596.9         253.9
-Register port        reg_clk 45%     1800       3447.4       34.6       348.0         121.5
-Preemption handshake gpu_clk 55%     519        884.1        68.9       562.0         262.2
+Blend write          gpu_clk 40%     377        831.7        126.0      639.1         268.0
+Blend read request   gpu_clk 40%     377        751.1        120.2      631.5         268.3
+Blend read response  gpu_clk 40%     377        852.7        85.7       668.0         228.3
+AXI4 write address   gpu_clk 55%     519        996.0        109.3      575.6         229.0
+AXI4 write data      gpu_clk 55%     519        905.2        104.6      583.5         226.3
+AXI4 write response  gpu_clk 55%     519        909.4        109.5      575.8         246.9
+AXI4 read address    gpu_clk 55%     519        1014.4       122.2      587.5         214.9
+AXI4 read data       gpu_clk 55%     519        960.7        124.4      584.1         243.5
+Register port        reg_clk 45%     1800       3429.0       29.4       340.7         119.4
+Preemption handshake gpu_clk 55%     519        886.4        73.0       528.9         256.8
 ==================== ======= ======= ========== ============ ========== ============= ===============
 
 .. end ports
 
 .. begin scan
 
-The flow stitches 16 chains of 16357 scan flops, each in one clock domain, so no lockup latch is needed. They are listed below.
+The flow stitches 16 chains of 16533 scan flops, each in one clock domain, so no lockup latch is needed. They are listed below.
 
 ===== ======= =========== ============ =====
 Chain Clock   Scan in     Scan out     Flops
 ===== ======= =========== ============ =====
 0     reg_clk scan_in[0]  scan_out[0]  149
-1     gpu_clk scan_in[1]  scan_out[1]  1080
-2     gpu_clk scan_in[2]  scan_out[2]  1081
-3     gpu_clk scan_in[3]  scan_out[3]  1080
-4     gpu_clk scan_in[4]  scan_out[4]  1081
-5     gpu_clk scan_in[5]  scan_out[5]  1080
-6     gpu_clk scan_in[6]  scan_out[6]  1081
-7     gpu_clk scan_in[7]  scan_out[7]  1080
-8     gpu_clk scan_in[8]  scan_out[8]  1081
-9     gpu_clk scan_in[9]  scan_out[9]  1080
-10    gpu_clk scan_in[10] scan_out[10] 1081
-11    gpu_clk scan_in[11] scan_out[11] 1080
-12    gpu_clk scan_in[12] scan_out[12] 1081
-13    gpu_clk scan_in[13] scan_out[13] 1080
-14    gpu_clk scan_in[14] scan_out[14] 1081
-15    gpu_clk scan_in[15] scan_out[15] 1081
+1     gpu_clk scan_in[1]  scan_out[1]  1092
+2     gpu_clk scan_in[2]  scan_out[2]  1092
+3     gpu_clk scan_in[3]  scan_out[3]  1092
+4     gpu_clk scan_in[4]  scan_out[4]  1093
+5     gpu_clk scan_in[5]  scan_out[5]  1092
+6     gpu_clk scan_in[6]  scan_out[6]  1092
+7     gpu_clk scan_in[7]  scan_out[7]  1092
+8     gpu_clk scan_in[8]  scan_out[8]  1093
+9     gpu_clk scan_in[9]  scan_out[9]  1092
+10    gpu_clk scan_in[10] scan_out[10] 1092
+11    gpu_clk scan_in[11] scan_out[11] 1092
+12    gpu_clk scan_in[12] scan_out[12] 1093
+13    gpu_clk scan_in[13] scan_out[13] 1092
+14    gpu_clk scan_in[14] scan_out[14] 1092
+15    gpu_clk scan_in[15] scan_out[15] 1093
 ===== ======= =========== ============ =====
 
 .. end scan
 
 .. begin keepout
 
-The abstract is 157.02 x 251.232 um. It obstructs every layer that holds a shape of the block over the whole occupied area, and leaves the pins open. The routing layers of the kit are listed below.
+The abstract is 157.015 x 251.224 um. It obstructs every layer that holds a shape of the block over the whole occupied area, and leaves the pins open. The routing layers of the kit are listed below.
 
 ===== ==============
 Layer Over the block
@@ -220,13 +220,13 @@ Pad   free
 
 .. begin power
 
-The standard-cell power at SS 100 C, from the bench's workload run on the final netlist with the extracted parasitics, is given below in uW. The macros' own power is listed apart and is not counted. Idle power is 13.65% of sustained-save power against the limit of 15%.
+The standard-cell power at SS 100 C, from the bench's workload run on the final netlist with the extracted parasitics, is given below in uW. The macros' own power is listed apart and is not counted. Idle power is 13.82% of sustained-save power against the limit of 15%.
 
 ============== ======================================= ======== ========== ========= ======= ========
 Workload       Window                                  Cells    Clock tree Registers Logic   Macros
 ============== ======================================= ======== ========== ========= ======= ========
-sustained save 2026 ns to 5153 ns, 3316 gpu_clk cycles 20845.09 7309.92    6224.26   7311.80 18049.77
-idle           5157 ns to 7232 ns, 2200 gpu_clk cycles 2844.88  1134.69    223.35    1486.37 1031.20
+sustained save 2026 ns to 5153 ns, 3316 gpu_clk cycles 19770.90 6518.22    6247.67   7005.69 18049.77
+idle           5157 ns to 7232 ns, 2200 gpu_clk cycles 2731.87  1058.11    224.25    1449.09 1031.20
 ============== ======================================= ======== ========== ========= ======= ========
 
 .. end power

@@ -53,6 +53,10 @@ Own correlation record                     FAIL: 9 of the 200 worst paths more t
 Own scan chain trace and flush             PASS: 16 chains traced as listed, 0 flush errors
 Own idle and sustained-save power          PASS: 13.82% on the final netlist (``measure_power_final.txt``)
 Own utilization, SLVT share, gated flops   57.60%; 2.89%; 99.85%
+Hand-off views (``make -o final handoff``, FAIL at FF: the Liberty model's clock-to-output of bl_rsp_data[372]
+``make handoff-check``, after the run)     and [375] 3.55 ps earlier than the block's own timing, 4 figures
+                                           outside 3 ps; every other item passes at every corner
+                                           (``handoff_check.txt``)
 ``make signoff`` exit                      2, from the sign-off command and the correlation record
 ========================================== ===================================================================
 

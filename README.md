@@ -55,7 +55,7 @@ sign-off at the release commit.
 | Mutants | the bar | 90% (control 95%); 4 survivors argued equivalent (doc/review.rst, section 3) | same in r4 | sign-off `mutants` |
 | Protocol models | no error | both models clean; 8 broken variants each caught | | `make model` |
 | Scan chains: trace and flush on the final netlist | 16 chains | 16 chains, 0 errors | | `make scan-flush` |
-| Hand-off views read back | match | not built from r5 | c1: within 2.6 ps at every corner | `make handoff-check` |
+| Hand-off views read back | match | fails on 4 figures at FF: the model's clock-to-output of `bl_rsp_data[372]` and `[375]` 3.55 ps early (tolerance 3 ps); every other figure within 3 ps at every corner | c1: within 2.6 ps at every corner | `make handoff-check` |
 | RTL against the final netlist | pass | pass, every item | r4 pass | sign-off `rtl` |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN on r5's results with the pending list and figure record of commit e0839aa; SIGNOFF FAIL at the release commit (slack, and the stale port skew row and figure record) | r4: SIGNOFF OPEN (clocks) | `runs/r5_release/signoff_verdict_summary.txt` |
 | Static IR drop at SS | 2% | 0.89% VDD, 1.07% VSS | r4 0.90% VDD, 0.77% VSS | sign-off `ir` |
@@ -69,13 +69,14 @@ Murphi models (`make model`, interface section 9), each counterexample of a brok
 and the outcome stated wherever two requests meet (interface section 7, each with its directed case); the full
 RTL at LANES = 2 with the bench passing at 2, 3 and 4 lanes; reference model and generated cases; constraints
 for both modes; the technology set-up with per-layer R and C and per-cut via R fitted on run f01 and installed
-(`doc/flow_setup.rst`, whose figures are from run r2); floorplan with the die fixed at the outline of RTL freeze (goal
+(`doc/flow_setup.rst`, whose figures are from run r5); floorplan with the die fixed at the outline of RTL freeze (goal
 met on runs r1, r2, r4 and r5), placement, scan (16 chains); global and detailed routing without overflow or
 router violations, fill and GDS; setup at every corner; hold at TT and SS, and at FF on every endpoint but one
 (run r5; the ECO stage routes every signal net again and fails on any router violation, `tests/eco` shows the
 check stop a route left at 49 violations); every electrical item in both modes; the clock tree: port skew,
 clock-pin slew, insertion and macro offsets (run r5: 37.8 ps, 48.1 ps at TT, 308.4 ps and 78.3 to 108.8 ps at
-SS); RTL against the final netlist (run r5, every item); the hand-off views with their read-back from run c1 (`make handoff`, `make handoff-check`; `doc/integration.rst`).
+SS); RTL against the final netlist (run r5, every item); the hand-off views of run r5 (`make handoff`;
+`doc/integration.rst` gives r5's figures).
 
 Open, each with its best figure, cause and the attempts made:
 - Hold at FF (sign-off `slack`, pending). Release 1.3: -0.43 ps on one endpoint, the port path from
@@ -101,10 +102,13 @@ Open, each with its best figure, cause and the attempts made:
 - The scan chains are stitched by location after placement and not reordered by clock leaf after the tree.
   Trial t13 regrouped each chain by leaf at the clock tree stage: half the hold repair, but long scan wires
   (1,812 repair buffers, setup TNS -30.4 ns before repair); not kept (`runs/t1_trunk_trials`, section 7).
-- The hand-off views, `doc/integration.rst` and the flow set-up figures are from earlier runs (c1, r2); they were not rebuilt from r5.
-The own correlation script fails `make signoff` on the nine paths. Each own script was seen to fail on a bad
-input (records of f01 and of the commits that added them; `make test-route-check` for the ECO stage's route
-check).
+- Read-back of the hand-off views (`make handoff-check`) on run r5: at FF the Liberty model's clock-to-output
+  of `bl_rsp_data[372]` and `bl_rsp_data[375]` is 3.55 ps earlier than the block's own timing, against a 3 ps
+  tolerance (c1: 2.6 ps). The model's load table leaves out the block's own wire to each output; no fix made.
+
+The own correlation script fails `make signoff` on the nine paths; `make handoff-check` fails on the four
+figures. Each own script was seen to fail on a bad input (records of f01 and of the commits that added them;
+`make test-route-check` for the ECO stage's route check).
 
 ## Tools
 
