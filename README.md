@@ -156,6 +156,6 @@ notes (`integration.rst`) and the flow set-up record (`flow_setup.rst`).
 
 `.ci/run` runs `make ci`: the tests beside the flow through placement with its floorplan check, then the
 measurements on the placed database beside the early sign-off. From a clean clone with an empty build folder and
-an empty HOME it took 15 min 44 s (`NUM_CORES=4 JOBS=4`, commit 71d403e; later commits change the records,
-the documents and the pending list). The flow to GDS (about 2 hours on eight
+an empty HOME it took 14 min 36 s (`NUM_CORES=4 JOBS=4`, commit e148205; 15 min 44 s on the release commit
+71d403e). The flow to GDS (about 2 hours on eight
 threads) and the whole sign-off run (about 30 minutes at -j 10) are left out of CI.
