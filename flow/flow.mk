@@ -168,7 +168,7 @@ route: cts
 	$(call flow_stage_report,5_route)
 
 eco: route
-	$(call flow_stage,eco,$(FLOW_ECO_FILES),$(FLOW_ECO_SECTIONS),run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_SDC=$(FLOW_RESULTS)/5_route.sdc ECO_OUTPUT=$(FLOW_RESULTS)/5_4_eco.odb,$(FLOW_RESULTS)/5_4_eco.odb)
+	$(call flow_stage,eco,$(FLOW_ECO_FILES),$(FLOW_ECO_SECTIONS),run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_MODE_SDC=$(FLOW_RESULTS)/1_2_yosys.sdc ECO_OUTPUT=$(FLOW_RESULTS)/5_4_eco.odb,$(FLOW_RESULTS)/5_4_eco.odb)
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	$(call flow_stage_report,5_4_eco)
 

@@ -9,9 +9,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # Inputs
 # ----------------------------------------------------------------------------
 
-# ECO_INPUT is the routed, filled database and ECO_SDC its constraints
-# (default 5_route.sdc beside it). ECO_OUTPUT is written with its .sdc and
-# must differ from the input, so a second run never repairs twice.
+# ECO_INPUT is the routed, filled database and ECO_MODE_SDC the mode
+# constraints (default 1_2_yosys.sdc, the flow's copy of the functional
+# mode file, beside it). ECO_OUTPUT is written with its .sdc and must
+# differ from the input, so a second run never repairs twice.
 foreach name {ECO_INPUT ECO_OUTPUT} {
   if {![env_var_exists_and_non_empty $name]} {
     error "eco_hold: $name is not set"
@@ -19,9 +20,9 @@ foreach name {ECO_INPUT ECO_OUTPUT} {
 }
 set input  [file normalize $::env(ECO_INPUT)]
 set output [file normalize $::env(ECO_OUTPUT)]
-set input_sdc [file join [file dirname $input] 5_route.sdc]
-if {[env_var_exists_and_non_empty ECO_SDC]} {
-  set input_sdc [file normalize $::env(ECO_SDC)]
+set input_sdc [file join [file dirname $input] 1_2_yosys.sdc]
+if {[env_var_exists_and_non_empty ECO_MODE_SDC]} {
+  set input_sdc [file normalize $::env(ECO_MODE_SDC)]
 }
 set output_sdc "[file rootname $output].sdc"
 if {$input eq $output} {
@@ -53,14 +54,24 @@ if {![env_var_exists_and_non_empty ECO_EXTRACT_SPEF]} {
   }
 }
 
-# load_design reads both files from RESULTS_DIR
-if {[file dirname $input_sdc] ne [file dirname $input]} {
-  error "eco_hold: $input_sdc must lie beside $input"
-}
+# The design is loaded without constraints. The mode constraints take each
+# port's reference register from the clock arrivals (at_mean_arrival), so
+# they are read only once the extraction is: the routed database's copy
+# holds the registers chosen at the clock tree stage on placement
+# estimates, and OpenSTA can't replace a port delay with a reference pin.
+# In run r5 sign-off's choice on the final extraction differed, and the
+# port path from scan_in[10] that this stage had left at +5.0 ps failed
+# hold by 0.43 ps at FF. load_design reads its SDC from the database's
+# folder, so a file without constraints is written there for it.
+set load_sdc [file join [file dirname $input] "[file rootname [file tail $output]]_load.sdc"]
+set channel [open $load_sdc w]
+puts $channel "# Written by eco_hold.tcl: no constraints, read at load"
+close $channel
 set results $::env(RESULTS_DIR)
 set ::env(RESULTS_DIR) [file dirname $input]
-load_design [file tail $input] [file tail $input_sdc]
+load_design [file tail $input] [file tail $load_sdc]
 set ::env(RESULTS_DIR) $results
+file delete $load_sdc
 
 # The kit has one set of extraction rules, so one SPEF serves both corners,
 # as in sign-off
@@ -72,12 +83,22 @@ if {[env_var_exists_and_non_empty ECO_EXTRACT_SPEF]} {
   exit
 }
 
+# The input's extraction at both corners, then the mode constraints with
+# the clock tree built, as sign-off reads them. Sign-off loads one corner
+# in each session; with both loaded, the reference is the register nearest
+# the mean at both. On run r5's routed database (trial e6) this gave the
+# reference that sign-off chose at FF, at 155.3 ps.
+foreach corner {slow fast} {
+  read_spef -corner $corner $input_spef
+}
+set ::clock_tree_built 1
+read_sdc $input_sdc
+
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] route_check.tcl]
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 
-set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -145,9 +166,6 @@ proc view_timing {label} {
   return $lines
 }
 
-foreach corner {slow fast} {
-  read_spef -corner $corner $input_spef
-}
 set summary_lines [view_timing before]
 
 # ----------------------------------------------------------------------------
