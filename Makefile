@@ -9,7 +9,7 @@ JOBS     ?= 8
 
 include flow/flow.mk
 
-.PHONY: scan-flush all test test-model test-bench test-lanes fourstate cases check-cases model tech early ci signoff help
+.PHONY: scan-flush all test test-model test-bench test-lanes fourstate test-route-check test-output-arcs cases check-cases model tech early ci signoff help
 
 all: place
 
@@ -125,7 +125,13 @@ fourstate:
 test-route-check:
 	tclsh tests/eco/route_check_test.tcl
 
-test: test-model check-cases test-bench test-lanes fourstate test-route-check
+# The hand-off model's output tables from the block's timing, on a cut-down
+# model of run r5: values worked out by hand, and a table timed without
+# reading the SPEF again and one with a load missing refused
+test-output-arcs:
+	$(PYTHON) tests/handoff/output_arcs_test.py
+
+test: test-model check-cases test-bench test-lanes fourstate test-route-check test-output-arcs
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -333,6 +339,11 @@ HANDOFF_RUN      = $(ORFS) run HANDOFF_DATABASE=$(HANDOFF_RESULTS)/6_final.odb
 # The kit has one OpenRCX rule set, so one extraction serves every corner
 HANDOFF_RC_CORNERS = nominal
 
+# Loads outside the block (fF) at which each output's clock-to-output is
+# taken from the block's own timing for the model's output tables, which
+# reach 92 fF: write_timing_model leaves out each output wire's resistance
+HANDOFF_OUTPUT_LOADS = 0 5 20 80
+
 .PHONY: handoff handoff-check
 
 handoff: final
@@ -355,7 +366,10 @@ handoff: final
 	  $(HANDOFF_RUN) RUN_SCRIPT=$(FLOW_ROOT)/scripts/handoff/check_timing.tcl RUN_LOG_NAME_STEM=handoff_boundary_$$corner \
 	    HANDOFF_CHECK_ROLE=block HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF_DIR)/sdc/tilemem_func.sdc \
 	    HANDOFF_SPEF=$(HANDOFF_RESULTS)/6_final.spef HANDOFF_CHECK_LOAD_FF=5 \
-	    HANDOFF_CHECK_TABLE=$(HANDOFF_WORK)/boundary_$$corner.tsv || exit 1; \
+	    HANDOFF_CHECK_TABLE=$(HANDOFF_WORK)/boundary_$$corner.tsv \
+	    HANDOFF_OUTPUT_LOADS="$(HANDOFF_OUTPUT_LOADS)" HANDOFF_OUTPUT_TABLE=$(HANDOFF_WORK)/outputs_$$corner.tsv || exit 1; \
+	  $(PYTHON) scripts/handoff/output_arcs.py --liberty $(HANDOFF_DIR)/lib/tilemem_$$corner.lib \
+	    --table $(HANDOFF_WORK)/outputs_$$corner.tsv --corner $$corner || exit 1; \
 	  $(PYTHON) scripts/handoff/early_model.py --liberty $(HANDOFF_DIR)/lib/tilemem_$$corner.lib \
 	    --table $(HANDOFF_WORK)/boundary_$$corner.tsv --corner $$corner \
 	    --out $(HANDOFF_DIR)/lib/tilemem_$${corner}_early.lib || exit 1; \
@@ -386,8 +400,10 @@ HANDOFF_CHECK_WORK  = $(HANDOFF_CHECK_VIEWS)_check
 HANDOFF_CHECK_RUN   = $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/handoff/check_timing.tcl \
                         HANDOFF_SDC=$(HANDOFF_CHECK_VIEWS)/sdc/tilemem_func.sdc HANDOFF_CHECK_LOAD_FF=5
 
-# The model against the flat block: within 3 ps. The model's load table
-# leaves out the block's own wire to each output (up to 2.5 ps in run f01).
+# The model against the flat block: within 3 ps. The output tables come
+# from the block's timing at HANDOFF_OUTPUT_LOADS and are read here at the
+# check's load, between them; write_timing_model's own tables left out each
+# output wire's resistance (3.55 ps at FF in run r5).
 HANDOFF_TOLERANCE_PS = 3
 
 # The kit ships the SRAM macros as LEF and Liberty only

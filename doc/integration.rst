@@ -68,6 +68,16 @@ which a clock tree tool can read to balance the core's tree against the block (s
 checks against their clock, not the 943 ps maximum delay from the pin that the block's own constraints use.
 VDD and VSS appear as input pins without arcs.
 
+``write_timing_model`` lumps each output net's wire capacitance at its driver, as the output pin's capacitance,
+and leaves out the wire's resistance to the port, so on a long output wire the block's own clock-to-output is
+later than the model's (run r5: 3.55 ps at FF into 5 fF on ``bl_rsp_data[372]``, and more at larger loads).
+Each output's latest clock-to-output tables, rise and fall, are therefore taken from the block's own timing:
+the boundary session times every output at 0, 5, 20 and 80 fF outside the block, reading the SPEF again after
+each load, and ``scripts/handoff/output_arcs.py`` sets each value of the table to the block's figure at that
+index less the pin's capacitance, interpolated linearly between those loads and extended beyond them along the
+nearest two. The transition tables stay the model's own. It stops on a table in which a larger load makes an
+output earlier, or in which a load is missing (``make test-output-arcs``).
+
 ``write_timing_model`` gives each output one clock-to-output, the latest. In run r5 the earliest was up to
 131 ps sooner at FF and 215 ps at SS (read-back report), so a model alone would hide hold misses at the
 block's outputs. ``tilemem_CORNER_early.lib`` moves each output's clock-to-output tables, rise and fall apart,
@@ -84,9 +94,11 @@ model's. Read the pair as
   Every port is timed at zero delay against its own clock, outputs into 5 fF, and setup and hold at the inputs
   and the latest and earliest clock-to-output at the outputs are compared with the block's own timing at its
   boundary, from the final database with the SPEF at the same corner, timed the same way. The tolerance is
-  3 ps: the model's load table leaves out the block's own wire to each output, which in run c1 made its
-  clock-to-output up to 2.6 ps early, and in run r5 3.55 ps early at FF on ``bl_rsp_data[372]`` and
-  ``bl_rsp_data[375]``, so the read-back of r5's views fails on those four figures (section 9). The clock tree path arcs are compared with the block's clock latency.
+  3 ps. With ``write_timing_model``'s own output tables, which leave out each output wire's resistance, the
+  clock-to-output was up to 2.6 ps early in run c1 and 3.55 ps early at FF in run r5 (``bl_rsp_data[372]``
+  and ``[375]``); the output tables now come from the block's timing at four loads (section 2.2), so for the
+  clock-to-output this compares the table, read at the check's load between those four, with the block's
+  timing at that load. The clock tree path arcs are compared with the block's clock latency.
 * The pins of the LEF, the Liberty, both netlists and the GDS labels against each other, with signal pins on M2
   to M7 only, VDD and VSS on M8 and M9, obstructions on M1 to M7.
 * The GDS in KLayout: one top cell ``tilemem``, its extent equal to the LEF's SIZE, every layer named in the

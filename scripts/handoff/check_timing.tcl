@@ -183,3 +183,43 @@ if {$role eq "block"} {
 }
 close $channel
 puts "check_timing: $role $corner: [dict size $clocks] ports in [file tail $output]"
+
+# ----------------------------------------------------------------------------
+# Output characterization
+# ----------------------------------------------------------------------------
+
+# With HANDOFF_OUTPUT_LOADS (fF), the block's latest clock-to-output of
+# every output, rise and fall apart, at each of those loads in turn, into
+# HANDOFF_OUTPUT_TABLE; output_arcs.py builds the model's output tables
+# from it. Figures are named clock_to_output_max_EDGE@LOAD.
+if {$role eq "block" && [info exists ::env(HANDOFF_OUTPUT_LOADS)]} {
+  set output_table [required_value HANDOFF_OUTPUT_TABLE]
+  set outputs {}
+  foreach {port clock} $clocks {
+    if {[get_property [get_ports $port] direction] eq "output"} {
+      lappend outputs $port $clock
+    }
+  }
+  set channel [open $output_table w]
+  puts $channel "# block $corner: latest clock-to-output at each load"
+  foreach load $::env(HANDOFF_OUTPUT_LOADS) {
+    foreach {port clock} $outputs {
+      set_load $load [get_ports $port]
+    }
+    # A load changed after the design was timed is timed wrongly until
+    # the SPEF is read again (on run r5's bl_rsp_data[375] at FF: 346.1 ps
+    # at 20 fF, below its 349.1 ps at 5 fF; 375.8 ps once read again)
+    read_spef $spef
+    foreach {port clock} $outputs {
+      set object [get_ports $port]
+      set period [dict get $clock_periods $clock]
+      foreach edge {rise fall} {
+        set late_edge [get_property $object slack_max_$edge]
+        puts $channel "$port\t$clock\tclock_to_output_max_$edge@$load\t[figure $late_edge $period -1]"
+      }
+    }
+  }
+  close $channel
+  puts "check_timing: block $corner: [expr {[llength $outputs] / 2}] outputs at\
+    [llength $::env(HANDOFF_OUTPUT_LOADS)] loads in [file tail $output_table]"
+}

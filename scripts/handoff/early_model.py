@@ -31,6 +31,18 @@ def shifted_values(body, table_name, shift):
     return body[:match.start(2)] + values + body[match.end(2):]
 
 
+def rising_edge_arcs(text):
+    """(port, pin body, start, end) of each output's rising_edge arc in the text, in order."""
+    pattern = re.compile(r"(pin\(\"?([^\"\)]+)\"?\) \{\s*direction : output;.*?)(?=\n    (?:pin|bus)\(|\n  \}\n)", re.S)
+    for match in pattern.finditer(text):
+        port, body = match.group(2), match.group(1)
+        if "timing_type : rising_edge;" not in body:
+            continue
+        arc_start = body.index("timing_type : rising_edge;")
+        arc_end = body.index("\n      }\n", arc_start)
+        yield port, body, match.start(1) + arc_start, match.start(1) + arc_end
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--liberty", type=Path, required=True)
@@ -47,12 +59,8 @@ def main():
     text = re.sub(rf"^library \({library}\)", f"library ({library}_early)", text, count=1, flags=re.M)
 
     # Output pins and their clock-launched arcs
-    pattern = re.compile(r"(pin\(\"?([^\"\)]+)\"?\) \{\s*direction : output;.*?)(?=\n    (?:pin|bus)\(|\n  \}\n)", re.S)
     pieces, position, moved, largest = [], 0, 0, 0.0
-    for match in pattern.finditer(text):
-        port, body = match.group(2), match.group(1)
-        if "timing_type : rising_edge;" not in body:
-            continue
+    for port, body, arc_start, arc_end in rising_edge_arcs(text):
         shifts = {}
         for edge in ("rise", "fall"):
             late = table.get((port, f"clock_to_output_max_{edge}"), (None, None))[1]
@@ -62,14 +70,12 @@ def main():
             if early > late:
                 raise SystemExit(f"{args.table}: earliest {edge} clock-to-output of {port} above the latest")
             shifts[edge] = early - late
-        arc_start = body.index("timing_type : rising_edge;")
-        arc_end = body.index("\n      }\n", arc_start)
-        arc = body[arc_start:arc_end]
+        arc = text[arc_start:arc_end]
         arc = shifted_values(arc, "cell_rise", shifts["rise"])
         arc = shifted_values(arc, "cell_fall", shifts["fall"])
-        pieces.append(text[position:match.start(1) + arc_start])
+        pieces.append(text[position:arc_start])
         pieces.append(arc)
-        position = match.start(1) + arc_end
+        position = arc_end
         moved += 1
         largest = min(largest, shifts["rise"], shifts["fall"])
     pieces.append(text[position:])
