@@ -48,12 +48,13 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # The committed cases must equal what the generator writes now; tests/cases/model
-# (broken protocol models) and tests/cases/eco (route logs of runs) are
-# written by hand, not by the generator
+# (broken protocol models), tests/cases/eco (route logs of runs) and
+# tests/cases/handoff (a cut-down timing model and its tables) are written by
+# hand, not by the generator
 check-cases:
 	rm -rf build/cases && mkdir -p build/cases
 	$(PYTHON) model/gen_cases.py build/cases
-	diff -r -x '.*' -x model -x eco tests/cases build/cases
+	diff -r -x '.*' -x model -x eco -x handoff tests/cases build/cases
 
 # ----------------------------------------------------------------------------
 # Protocol models
