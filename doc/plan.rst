@@ -298,7 +298,11 @@ about 20 ps (trial t12: u_bank2 from 107.7 ps at the clock tree stage to 128.1 p
 stage on the routed database (``flow/scripts/eco_hold.tcl``) therefore reads every macro's offset on the
 extraction at SS, as the clock measurement does, and where it lies more than half a delay cell's step
 (13.5 ps) from 100 ps adds delay cells ahead of the macro's gate copy, or takes out those of the clock tree
-stage, before its hold repair; the whole block is then routed again from its guides.
+stage, before its hold repair; the whole block is then routed again from its guides. The stage reads the mode
+constraints only after that extraction, as sign-off does, so that each port is timed from the register that
+sign-off takes as its reference (the one nearest the mean clock arrival); in run r5 it kept the routed
+database's constraints, whose references the clock tree stage had chosen on placement estimates, and one scan
+input port path that it had left at +5.0 ps missed hold in sign-off by 0.43 ps at FF.
 
 The clock buffers are SLVT (BUFx16f and BUFx12f), as are the root gates and the gate copies; the delay cells
 are RVT. The figures of each run are in its record under ``runs/``. Run c1 built the first own tree; two of its

@@ -92,6 +92,7 @@ FLOW_CTS_FILES = $(FLOW_STAMPS)/place \
                  $(FLOW_SCRIPTS)/cts_prepare.tcl \
                  $(FLOW_SCRIPTS)/cts.tcl \
                  $(FLOW_SCRIPTS)/clock_tree.tcl \
+                 $(FLOW_SCRIPTS)/scan_reorder.tcl \
                  $(FLOW_SCRIPTS)/read_constraints.tcl \
                  $(wildcard $(FLOW_TECH)/setrc.tcl) $(FLOW_FITTED) \
                  $(wildcard $(FLOW_TECH)/margins.tcl)

@@ -188,6 +188,12 @@ dict for {name tap} $taps {
     $name $count $target [tilemem::pin_latency "$name/$pin_name" slow] $interface]
 }
 
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # Supply pins of the new cells
 global_connect
 
