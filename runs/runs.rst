@@ -50,6 +50,8 @@ t11     2564486+     2       global route trial      +33.2     0          -1.5  
 t12     4cd9e4b      2       routed, no hold ECO     +36.6     0          -13.4   0          0     12,141.5     t1_trunk_trials
 t13     6c3505a+     2       clock tree trial        -16.7     -34.9      +0.2    n/a        n/a   12,141.5     t1_trunk_trials
 r5      71d403e      2       routed, release 1.3     +37.4     0          +2.3    0          0     12,141.5     r5_release
+e6      5135aca      2       hold ECO trial, cut     +40.0     0          +5.1    n/a        n/a   12,141.5     e6_eco_constraints
+t14     ccf68f9+     2       global route trial      +24.6     0          +2.3    0          n/a   12,141.5     t1_trunk_trials
 ======= ============ ======= ======================= ========= ========== ======= ========== ===== ============ ======================
 
 The trial runs were made on the working tree before the commit that set ``LANES``; their figures are kept because
@@ -117,3 +119,9 @@ before the ECO stage have the same inputs in both; ``r5_release/record.rst``); i
 flow's final report on OpenRCX extraction after that stage (sign-off: setup +41.4 ps, hold -0.43 ps at FF on
 one endpoint), and its area is at placement, which equals t12's.
 
+Trial e6 ran the ECO stage's script of commit 5135aca, cut after its hold repair, on a copy of run r5's routed
+database; its slack is the stage's own view on that database's extraction before the repair, its hold the
+repair's result at FF (``e6_eco_constraints/record.rst``). Trial t14 ran the clock tree stage and global route
+on r5's placement with the scan chains regrouped by clock leaf within stretches of 48 flops (the working tree
+after ccf68f9 that became commit dbc37fe); its slack and hold are global route estimates after that stage's
+repair, its area r5's at placement.

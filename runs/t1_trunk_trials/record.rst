@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. record.rst  Trials t1 to t12: clock trunk, root gates and macro clock taps
+.. record.rst  Trials t1 to t14: clock trunk, root gates, macro clock taps and scan order
 .. ----------------------------------------------------------------------------
 
-=======================================================================
-Trials t1 to t12: clock trunk, root gates and macro clock taps
-=======================================================================
+==========================================================================
+Trials t1 to t14: clock trunk, root gates, macro clock taps and scan order
+==========================================================================
 
 Each trial took the synthesis, floorplan and placement of the head's synthesis (commit e69c174; release run
 r4 repeats them), copied into a flow variant of its own, and ran the clock tree stage
@@ -180,3 +180,38 @@ slow functional paths and take 1,812 buffers. A reordering that keeps each step 
 within a short stretch of the strip) was not tried. The global route of t13 was stopped and the change was
 not kept; the scan chains stay stitched by location.
 
+
+8. Trial t14: scan chains regrouped by clock leaf within short stretches
+========================================================================
+
+Trial t14 ran the clock tree stage and global route of commit ccf68f9 on release run r5's synthesis and
+placement (copied into a clone of its own, 4 threads) with the change that commit dbc37fe then made: after the
+macro taps and before the repair, each chain is cut into stretches of 48 flops of its location order, and
+within a stretch the flops of one clock leaf follow one another (leaves by their flops' mean position, flops of
+a leaf in location order, each synchronizer's first stage ahead of its second). Every step of a chain stays
+within its stretch. 10,399 scan inputs moved in the 16 chains, and 13 buffers of the old scan nets were left
+without a load and removed (``t14_cts_log_excerpt.txt``). ``scripts/scan_flush.py`` on the netlist of t14's
+global route database, with the chain list that the stage wrote, passed on all 16 chains with 0 errors.
+Against run r5's own clock tree stage and global route (8 threads):
+
+============================================== ================= =================
+Figure                                         r5                t14
+============================================== ================= =================
+Hold endpoints found by the clock tree repair  2,116             1,245
+Hold TNS before that repair at FF              -19,015.2 ps      -16,990.9 ps
+Clock tree repair, area added                  +1.4%             +1.0%
+Setup TNS before repair at SS                  -1,008.2 ps       -1,008.4 ps
+Buffers added by the slew and load repair      83 in 47 nets     101 in 55 nets
+Setup after the clock tree repair at SS        -13.5 ps          -13.5 ps
+Hold buffers added by global route's repair    444               119
+Cells named ``hold*`` after global route       4,608             3,141
+Setup after global route's repair at SS        +29.8 ps          +24.4 ps
+Global route wire length                       902,111 um        913,918 um
+Global route overflow                          0                 0
+============================================== ================= =================
+
+A short stretch keeps the wires that t13's whole-chain grouping stretched (1,812 repair buffers there, 101
+here) and still takes a third of the hold buffers away, at 1.3% more wire. The change was committed
+(dbc37fe) and release run r6 is the first full run with it. The stretch length of 48 flops was the one value
+tried. The excerpts are ``t14_cts_log_excerpt.txt`` and ``t14_5_1_grt_summary.txt``; r5's figures are from its
+clock tree and global route logs.
