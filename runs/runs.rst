@@ -52,6 +52,7 @@ t13     6c3505a+     2       clock tree trial        -16.7     -34.9      +0.2  
 r5      71d403e      2       routed, release 1.3     +37.4     0          +2.3    0          0     12,141.5     r5_release
 e6      5135aca      2       hold ECO trial, cut     +40.0     0          +5.1    n/a        n/a   12,141.5     e6_eco_constraints
 t14     ccf68f9+     2       global route trial      +24.6     0          +2.3    0          n/a   12,141.5     t1_trunk_trials
+r6      dbc37fe      2       routed, release 1.4     +32.4     0          -3.0    0          0     12,141.5     r6_release
 ======= ============ ======= ======================= ========= ========== ======= ========== ===== ============ ======================
 
 The trial runs were made on the working tree before the commit that set ``LANES``; their figures are kept because
@@ -125,3 +126,9 @@ repair's result at FF (``e6_eco_constraints/record.rst``). Trial t14 ran the clo
 on r5's placement with the scan chains regrouped by clock leaf within stretches of 48 flops (the working tree
 after ccf68f9 that became commit dbc37fe); its slack and hold are global route estimates after that stage's
 repair, its area r5's at placement.
+
+Run r6 is release 1.4, commit dbc37fe, made with the ECO stage in a clone that started at 5135aca and was
+stopped in its first detailed route (the stages before the clock tree have the same inputs in both;
+``r6_release/record.rst``); its slack and hold are from the flow's final report on OpenRCX extraction after
+that stage, with the port references that the ECO stage chose (sign-off: setup +28.3 ps, hold -9.64 ps at FF on
+two scan input port paths), and its area is at placement, which equals r5's.
