@@ -169,15 +169,19 @@ absolute error 1.39%; the worst is the path to preempt_ack); every stage within 
 cts -41.7 ps, grt -11.7 ps). Run r4 (release 1.2) missed on 4 paths (0.946 to 1.053), three of them through
 cells that its hold ECO stage added after global route.
 
-Run r5 (release 1.3, the final run) is the latest, and its record (``runs/r5_release/correlation.txt``) is the
-correlation record that the next blocks take over: 9 of the 200 paths more than 5% apart (ratios 1.059 to
-1.063 among them; all 200 from 0.961 to 1.063, mean ratio 1.0036, mean absolute error 1.45%), so the first
-correlation result is not met. The nine run from the input axi_wready through two hold buffers to the enable
-pins of one fine gate and its copies; they are short (219 to 225 ps), and global route reads each of their
-short nets' capacitance high (3.4 fF against 2.6 fF extracted on the port's net of trial t12,
+Run r5 (release 1.3) missed on 9 paths (ratios 1.059 to 1.063): short paths from the input axi_wready through
+two hold buffers to the enable pins of one fine gate and its copies (219 to 225 ps), on which global route
+reads each short net's capacitance high (3.4 fF against 2.6 fF extracted on the port's net of trial t12,
 ``runs/t1_trunk_trials/t12_correlation_path75.txt``), which the per-layer capacitance per um of the fit does
-not hold. Every stage was within its margin (place -31.3 ps, cts -51.0 ps, grt -7.8 ps), so the second result
-is met. The margins that r5 derives are not installed. The table below is from run r5's record.
+not hold.
+
+Run r6 (release 1.4, the final run) is the latest, and its record (``runs/r6_release/correlation.txt``) is the
+correlation record that the next blocks take over: 11 of the 200 paths more than 5% apart (all 200 from 0.940
+to 1.058, mean ratio 1.0040, mean absolute error 1.95%), so the first correlation result is not met. Eight are
+short paths (238 to 282 ps) into control registers, which global route reads 5.2 to 5.8% slow, and three are
+long ones (two lane code registers and one output), read 5.3 to 6.1% fast; they were not read apart. Every
+stage was within its margin (place -26.2 ps, cts -46.0 ps, grt -7.8 ps), so the second result is met. The
+margins that r6 derives are not installed. The table below is from run r6's record.
 
 .. include:: flow_setup_figures.rst
    :start-after: .. begin margins

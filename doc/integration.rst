@@ -78,8 +78,8 @@ index less the pin's capacitance, interpolated linearly between those loads and 
 nearest two. The transition tables stay the model's own. It stops on a table in which a larger load makes an
 output earlier, or in which a load is missing (``make test-output-arcs``).
 
-``write_timing_model`` gives each output one clock-to-output, the latest. In run r5 the earliest was up to
-131 ps sooner at FF and 215 ps at SS (read-back report), so a model alone would hide hold misses at the
+``write_timing_model`` gives each output one clock-to-output, the latest. In run r6 the earliest was up to
+146 ps sooner at FF and 243 ps at SS (read-back report), so a model alone would hide hold misses at the
 block's outputs. ``tilemem_CORNER_early.lib`` moves each output's clock-to-output tables, rise and fall apart,
 to the earliest that the block's own timing gives at that corner, nominal and into 5 fF. Every other arc is the
 model's. Read the pair as
@@ -174,7 +174,7 @@ no root gate.
 -------------------
 
 The core balances its tree against the block's insertion delay. The specification sets that delay at 350 ps at
-most at SS for every branch; run r5 meets it on every branch, 308.4 ps at most (save branch).
+most at SS for every branch; run r6 meets it on every branch, 297.1 ps at most (save branch).
 
 .. include:: integration_figures.rst
    :start-after: .. begin clock
@@ -255,16 +255,15 @@ most 15% of its power in a sustained save.
 9. Open items that reach the integration
 ========================================
 
-The following misses and limits of run r5 (release 1.3), whose figures this document gives, affect the core.
+The following misses and limits of run r6 (release 1.4), whose figures this document gives, affect the core.
 The first stands in ``signoff/pending`` with its figures.
 
-* Hold: -0.43 ps at FF on one endpoint, the port path from ``scan_in[10]`` to a scan input; every other
-  endpoint meets hold at every corner. The core's scan input timing of that port should keep 1 ps above the
-  budget of section 5.
-* Read-back of the views: at FF the Liberty model's clock-to-output of ``bl_rsp_data[372]`` and
-  ``bl_rsp_data[375]`` is 3.55 ps earlier than the block's own timing into 5 fF (tolerance 3 ps; the model's
-  load table leaves out the block's wire to each output). The core should allow 4 ps more clock-to-output on
-  those two outputs at FF; every other figure matches within 3 ps at every corner.
+* Hold: -9.64 ps at FF and -4.48 ps at TT on the port path from ``scan_in[7]`` to the first flop of its chain,
+  and -3.09 ps at FF on that from ``scan_in[6]``; every other endpoint meets hold at every corner. The core's
+  scan input timing of those two ports should keep 10 ps above the budget of section 5.
+* Read-back of the views: every figure of the Liberty models matches the block's own timing within 0.45 ps at
+  every corner (``make handoff-check``). The output tables come from the block's timing at four loads (section
+  2.2); between and beyond them they are interpolated and extended linearly.
 * The SRAM models are typical only, so every figure that passes through a macro is an estimate at SS and FF.
 * The timing model is made in functional mode only. The core times scan shift with the netlist, the SPEF and
   ``tilemem_shift.sdc``.

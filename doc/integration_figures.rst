@@ -2,12 +2,12 @@
 .. integration_figures.rst  Figures of the integration notes, generated
 .. ----------------------------------------------------------------------------
 
-.. Written by scripts/handoff/integration_doc.py (make integration-doc DOC_RUN=r5);
+.. Written by scripts/handoff/integration_doc.py (make integration-doc DOC_RUN=r6);
 .. do not edit. doc/integration.rst includes each part.
 
 .. begin run
 
-Figures come from run r5: its final database, the hand-off views and their read-back, the own clock and power measurements and the sign-off static drop analysis of that run.
+Figures come from run r6: its final database, the hand-off views and their read-back, the own clock and power measurements and the sign-off static drop analysis of that run.
 
 .. end run
 
@@ -90,7 +90,7 @@ The static drop of the block at SS, with the stated macro powers and ideal suppl
 Rail Drop  mV   Worst instance (x, y um)                     Share of limit Left above
 ==== ===== ==== ============================================ ============== ==========
 VDD  0.89% 5.58 u_wstage_lo.u_macro (77.48, 226.368)         44%            1.11%
-VSS  1.07% 6.74 u_bank3_u_macro_clock_tap_1 (119.556, 121.5) 53%            0.93%
+VSS  0.98% 6.19 u_bank3_u_macro_clock_tap_1 (119.556, 121.5) 49%            1.02%
 ==== ===== ==== ============================================ ============== ==========
 
 .. end drop
@@ -102,20 +102,20 @@ The insertion delay of each branch, from the clock port to the register clock pi
 ====== ========= ===== ========= ===== ===== ===== ====
 Corner Branch    Flops Root gate Min   Mean  Max   Skew
 ====== ========= ===== ========= ===== ===== ===== ====
-SS     render    5463  79.4      227.7 258.9 283.0 55.3
-SS     save      5031  79.9      231.3 273.3 308.4 77.1
-SS     restore   4578  80.1      235.3 262.9 286.7 51.5
-SS     bank      1068  103.4     241.3 272.4 283.6 42.3
-SS     ctrl      176   107.0     244.7 270.5 285.6 41.0
-SS     always_on 70    -         270.7 272.8 275.8 5.1
-SS     reg_clk   151   -         85.1  89.2  92.3  7.2
-FF     render    5463  48.4      146.8 164.9 182.1 35.3
-FF     save      5031  48.7      149.9 176.2 197.8 47.9
-FF     restore   4578  49.5      150.7 164.0 178.2 27.6
-FF     bank      1068  60.5      148.4 174.4 183.8 35.4
-FF     ctrl      176   62.7      146.5 169.4 173.2 26.7
-FF     always_on 70    -         162.1 168.9 171.1 9.0
-FF     reg_clk   151   -         55.1  58.1  60.3  5.2
+SS     render    5463  81.0      231.1 261.8 287.4 56.3
+SS     save      5031  80.9      229.8 267.4 297.1 67.3
+SS     restore   4578  80.8      235.5 262.5 285.6 50.1
+SS     bank      1068  104.5     243.3 269.2 279.1 35.8
+SS     ctrl      176   104.3     248.1 279.4 288.8 40.7
+SS     always_on 70    -         281.4 283.1 286.5 5.1
+SS     reg_clk   151   -         85.5  89.5  92.2  6.7
+FF     render    5463  49.5      149.2 167.0 185.6 36.4
+FF     save      5031  49.5      147.9 171.3 183.8 35.9
+FF     restore   4578  49.8      150.0 163.6 178.5 28.5
+FF     bank      1068  61.3      149.7 171.4 178.3 28.6
+FF     ctrl      176   61.6      149.7 177.3 182.1 32.3
+FF     always_on 70    -         166.8 177.4 180.3 13.5
+FF     reg_clk   151   -         55.4  58.3  60.2  4.8
 ====== ========= ===== ========= ===== ===== ===== ====
 
 The Liberty models carry the insertion delay as clock tree path arcs on each clock port, without OCV, from the earliest to the latest clock pin of the domain (macro clock pins included). They are given below in ps.
@@ -123,12 +123,12 @@ The Liberty models carry the insertion delay as clock tree path arcs on each clo
 ====== ======= ======== ======
 Corner Clock   Earliest Latest
 ====== ======= ======== ======
-SS     gpu_clk 147.1    302.2
-SS     reg_clk 72.3     84.5
-TT     gpu_clk 111.9    234.4
-TT     reg_clk 56.9     66.4
-FF     gpu_clk 92.6     197.5
-FF     reg_clk 48.9     57.1
+SS     gpu_clk 145.2    290.8
+SS     reg_clk 72.6     84.3
+TT     gpu_clk 110.7    221.6
+TT     reg_clk 57.1     66.2
+FF     gpu_clk 91.4     185.6
+FF     reg_clk 49.2     57.0
 ====== ======= ======== ======
 
 .. end clock
@@ -156,16 +156,16 @@ The block's timing at its pins is given below for each interface in ps, counted 
 ==================== ======= ======= ========== ============ ========== ============= ===============
 Interface            Clock   Outside Outside ps In latest SS In hold FF Out latest SS Out earliest FF
 ==================== ======= ======= ========== ============ ========== ============= ===============
-Blend write          gpu_clk 40%     377        831.7        126.0      639.1         268.0
-Blend read request   gpu_clk 40%     377        751.1        120.2      631.5         268.3
-Blend read response  gpu_clk 40%     377        852.7        85.7       668.0         228.3
-AXI4 write address   gpu_clk 55%     519        996.0        109.3      575.6         229.0
-AXI4 write data      gpu_clk 55%     519        905.2        104.6      583.5         226.3
-AXI4 write response  gpu_clk 55%     519        909.4        109.5      575.8         246.9
-AXI4 read address    gpu_clk 55%     519        1014.4       122.2      587.5         214.9
-AXI4 read data       gpu_clk 55%     519        960.7        124.4      584.1         243.5
-Register port        reg_clk 45%     1800       3429.0       29.4       340.7         119.4
-Preemption handshake gpu_clk 55%     519        886.4        73.0       528.9         256.8
+Blend write          gpu_clk 40%     377        811.6        127.0      656.1         274.5
+Blend read request   gpu_clk 40%     377        751.2        124.0      653.9         277.8
+Blend read response  gpu_clk 40%     377        858.2        87.3       704.5         230.5
+AXI4 write address   gpu_clk 55%     519        994.4        108.0      594.7         228.2
+AXI4 write data      gpu_clk 55%     519        899.6        102.2      602.6         226.0
+AXI4 write response  gpu_clk 55%     519        910.1        108.0      597.0         246.6
+AXI4 read address    gpu_clk 55%     519        1014.3       122.1      607.7         216.6
+AXI4 read data       gpu_clk 55%     519        964.8        126.1      602.2         245.9
+Register port        reg_clk 45%     1800       3425.2       29.4       342.4         118.9
+Preemption handshake gpu_clk 55%     519        895.6        73.4       538.2         264.4
 ==================== ======= ======= ========== ============ ========== ============= ===============
 
 .. end ports
@@ -220,13 +220,13 @@ Pad   free
 
 .. begin power
 
-The standard-cell power at SS 100 C, from the bench's workload run on the final netlist with the extracted parasitics, is given below in uW. The macros' own power is listed apart and is not counted. Idle power is 13.82% of sustained-save power against the limit of 15%.
+The standard-cell power at SS 100 C, from the bench's workload run on the final netlist with the extracted parasitics, is given below in uW. The macros' own power is listed apart and is not counted. Idle power is 13.85% of sustained-save power against the limit of 15%.
 
 ============== ======================================= ======== ========== ========= ======= ========
 Workload       Window                                  Cells    Clock tree Registers Logic   Macros
 ============== ======================================= ======== ========== ========= ======= ========
-sustained save 2026 ns to 5153 ns, 3316 gpu_clk cycles 19770.90 6518.22    6247.67   7005.69 18049.77
-idle           5157 ns to 7232 ns, 2200 gpu_clk cycles 2731.87  1058.11    224.25    1449.09 1031.20
+sustained save 2026 ns to 5153 ns, 3316 gpu_clk cycles 19715.78 6522.15    6262.92   6931.28 18049.77
+idle           5157 ns to 7232 ns, 2200 gpu_clk cycles 2730.05  1060.35    224.36    1445.08 1031.20
 ============== ======================================= ======== ========== ========= ======= ========
 
 .. end power

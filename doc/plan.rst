@@ -177,7 +177,9 @@ alone does is stated in the interface specification, section 8.
 Two modes are constrained. In ``func``, ``scan_en`` and ``test_mode`` are 0 by case analysis. In ``shift``, both
 are 1 and both clocks run at 10 ns from their own ports. Full scan uses 16 chains, one clock domain per chain,
 so no lockup latch is needed; no chain ends on a synchronizer's first stage. The scan ports are declared in the
-RTL, with the outputs tied low, and the flow rewires them.
+RTL, with the outputs tied low, and the flow rewires them: the chains are stitched by location after global
+placement, and after the clock tree each chain's flops are regrouped by clock leaf within stretches of 48 flops
+of that order, so that a shift path runs between flops of one leaf where it can (trial t14, release run r6).
 
 4.5 Crossings
 -------------
@@ -322,7 +324,8 @@ at SS, ``runs/r4_release/record.rst``). The nearest-point rule, the gate copies 
 and the 300 ps floor came after r4 (trials t11 and t12), and the ECO stage's trim after t12. Release run r5
 (``runs/r5_release/record.rst``) is the first full run with all of them: every register within 308.4 ps at SS,
 every macro offset within 100 +/- 25 ps (78.3 to 108.8 ps, the trim adding one delay cell for u_bank2 and one
-for u_wstage_lo), and port skew 37.8 ps at SS.
+for u_wstage_lo), and port skew 37.8 ps at SS. Release run r6 (``runs/r6_release/record.rst``) added the
+scan regrouping: every register within 297.1 ps at SS, macro offsets 85.9 to 104.7 ps, port skew 33.4 ps.
 
 6.2 Power grid
 --------------

@@ -48,8 +48,9 @@ Own correlation record                     FAIL: 11 of the 200 worst paths more 
 Own scan chain trace and flush             PASS: 16 chains traced as listed, 0 flush errors
 Own idle and sustained-save power          PASS: 13.85% on the final netlist (``measure_power_final.txt``)
 Own utilization, SLVT share, gated flops   57.31%; 2.94%; 99.85%
-Hand-off views (``make -o final handoff``, @HANDOFF@
-``make handoff-check``, after the run)
+Hand-off views (``make -o final handoff``, PASS: every figure of the models within 0.45 ps of the block's
+``make handoff-check``, after the run)     own timing at every corner, the output tables made from the
+                                           block's timing at 0, 5, 20 and 80 fF (``handoff_check.txt``)
 ``make signoff`` exit                      2, from the sign-off command and the correlation record
 ========================================== ===================================================================
 

@@ -6,61 +6,64 @@ cycles over 512-bit ports, and on preemption drains the fragments in flight and 
 block by block, with its progress map over an AXI4 master port; a restore reads it back. It is implemented on
 ASAP7 at 1.06 GHz (943 ps) with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-<img src="runs/r5_release/layout.png" width="260" alt="Routed block, run r5 (release 1.3), without supply nets and wires: logic west, staging macros in the middle column, bank columns east; flops coloured by clock branch">
-<img src="runs/r5_release/clock_tree.png" width="260" alt="Clock tree of run r5 by branch: render green, save yellow, restore cyan, bank red, control magenta, trunk and reg_clk blue">
+<img src="runs/r6_release/layout.png" width="260" alt="Routed block, run r6 (release 1.4), without supply nets and wires: logic west, staging macros in the middle column, bank columns east; flops coloured by clock branch">
+<img src="runs/r6_release/clock_tree.png" width="260" alt="Clock tree of run r6 by branch: render green, save yellow, restore cyan, bank red, control magenta, trunk and reg_clk blue">
 
-**State: not signed off.** Release 1.3 is commit 71d403e, made by run r5: `make signoff NUM_CORES=8 JOBS=10`
-with an empty build folder, on a clone that started at commit 8b2e364 and was moved on to 58a7d48 and then
-71d403e, each a change to the ECO stage's script alone, before that stage ran for the last time; make kept
-synthesis to routing as their inputs' content had not changed (`runs/r5_release/record.rst`). The ECO stage
-now trims the macro clock taps on the extraction before its hold repair. The sign-off command at the release
-commit ended in **SIGNOFF FAIL**: 26 checks pass, among them rtl and electrical; every item of clocks passes
-(port skew 37.8 ps against 47.2 ps at SS, clock-pin slew 48.1 ps at TT), but the check failed on the port skew
-pending row, under which nothing failed any more; slack fails on one hold endpoint by 0.43 ps at FF (from the
-port `scan_in[10]`; setup +41.4 ps at SS); record failed on release 1.2's setup figure. Commit e0839aa records
-r5's figures and lists the hold endpoint as pending; the sign-off command run again on r5's results in a clean
-clone of e0839aa ends in **SIGNOFF OPEN**: 28 checks pass, clocks and record among them, and slack is open on
-that endpoint alone. The own clock measurement passes (insertion 308.4 ps at SS, every macro offset within
-100 +/- 25 ps, 78.3 to 108.8 ps); the own correlation record fails on 9 of 200 paths, so `make signoff` exits 2.
+**State: not signed off.** Release 1.4 is commit dbc37fe, made by run r6: `make signoff NUM_CORES=8 JOBS=10`
+with an empty build folder, on a clone that started at commit 5135aca and was moved on to dbc37fe during
+detailed routing (the run stopped there and started again); make kept synthesis, floorplan and placement, as
+their inputs' content had not changed (`runs/r6_release/record.rst`). Since release 1.3 the ECO stage reads the
+mode constraints after its extraction, so it times each port from the reference register that sign-off chooses,
+and the clock tree stage regroups the scan chains by clock leaf within stretches of 48 flops (global route:
+119 hold buffers against 444 in r5). The sign-off command at the release commit ended in **SIGNOFF FAIL**:
+28 checks pass, among them clocks (port skew 33.4 ps against 47.2 ps at SS, clock-pin slew 45.9 ps at TT), rtl,
+electrical and record; slack fails on hold at two scan input port paths, `scan_in[7]` by 9.64 ps at FF and
+4.48 ps at TT and `scan_in[6]` by 3.09 ps at FF (setup +28.3 ps at SS). The ECO stage had repaired hold on the
+routed database's extraction (`scan_in[7]` at +10.4 ps) and then routed every signal net again, which made
+those two long port nets shorter. Commit bc1180a lists them as pending and records r6's figures; the sign-off
+command run again on r6's results in a clean clone of bc1180a ends in **SIGNOFF OPEN**: 28 checks pass and
+slack is open on those endpoints alone. The own clock measurement passes (insertion 297.1 ps at SS, every macro
+offset within 100 +/- 25 ps, 85.9 to 104.7 ps); the own correlation record fails on 11 of 200 paths, so
+`make signoff` exits 2. Release 1.3 (run r5) missed hold on one endpoint by 0.43 ps at FF.
 
 ## Targets and results
 
 Each figure names its run; runs and their commits are listed in `runs/runs.rst`, and each run's record is in its
-folder under `runs/`. Run r5 is release 1.3 (commit 71d403e); run r4 is release 1.2 (commit 2564486) and run
-r2 release 1.1 (commit 5a01ac8), given where they differ. Bench, coverage and mutant figures come from run r5's
+folder under `runs/`. Run r6 is release 1.4 (commit dbc37fe); run r5 is release 1.3 (commit 71d403e) and run
+r4 release 1.2 (commit 2564486), given where they differ. Bench, coverage and mutant figures come from run r6's
 sign-off at the release commit.
 
-| Target | Limit | Release 1.3, run r5 | Other runs | Source |
+| Target | Limit | Release 1.4, run r6 | Other runs | Source |
 |---|---|---|---|---|
 | Save of an uncompressed tile | 1,150 cycles | 1,086 cycles | same in all | bench, `raw_drain_cycles` |
 | Save of the slowest compressed tile | 1,150 cycles | 1,103 cycles | same in all | bench, `slow_drain_cycles` |
 | Quad read latency | 5 cycles | 4 cycles | same in all | bench, `quad_read_cycles` |
-| Setup at SS, routed and extracted | met | met, +41.4 ps | r4 +10.3 ps, r2 +18.6 ps | sign-off `slack` |
-| Hold at FF, TT and SS, routed and extracted | met | -0.43 ps at FF on 1 of 35,126 endpoints (`scan_in[10]` to `u_progress.map[899]_reg/SI`), pending; TT +3.3 ps, SS +3.9 ps (ECO stage: 15 cells, route clean) | r4 +1.9 ps (308 ECO cells); r2 +1.2 ps | sign-off `slack` |
-| Port skew, 5% of the period | 47.2 ps | met, 37.8 ps at SS | r4 49.3 ps (57 over); r2 59.8 ps | sign-off `clocks` |
-| Clock-pin slew at TT | 60 ps | met, 48.1 ps | r4 48.2 ps | sign-off `clocks` |
-| Slew, capacitance, fan-out in both modes | clean | clean | clean in r4, r2 | sign-off `electrical` |
-| Clock insertion delay at SS | 350 ps | met, 308.4 ps (save); registers from 227.7 ps, branch means within 14.4 ps | r4 328.3 ps; r2 442.6 ps | `make clock-measure` |
-| Macro clock offset at SS | 100 +/- 25 ps | met, 78.3 to 108.8 ps, all 8 | r4 46.9 to 152.2 ps, 5 outside | `make clock-measure` |
-| Flops behind a clock gate | 95% at least | 99.85% | 99.85% in r4 | `make measure` |
-| Placed standard cells | corrected to the frozen RTL's count (plan, section 9) | 84,712 in the final netlist, 15 of them from the ECO stage; 75,171 synthesized | r4 86,006 | sign-off `size`, `5_4_eco_repair.txt` |
-| Utilization | 54% | 57.60% routed | r4 57.86% | `make measure` |
-| SLVT share | 35% at most | 2.89% | r4 2.81% | `make measure` |
-| Idle power / sustained-save power | 15% at most | 13.82% | r4 14.03% | `make power-final` |
-| Global-route delay against extracted, 200 worst paths | each within 5% | 191 of 200; ratios 0.961 to 1.063 (the 9 misses: one input's paths to one fine gate's enables) | r4 196, r2 199 | `make correlation` |
-| Stage optimism against routed timing | within each stage's margin | place -31.3, cts -51.0, grt -7.8 ps against 100, 60, 45 | within in r4, r2 | `make correlation` |
-| Global route overflow | none | none | none in r4, r2 | global route log |
-| Die outline | 39,446 um2 at most | 157.015 x 251.224 um, 39,445.9 um2 | same in r4, r2 | sign-off `goals` |
+| Setup at SS, routed and extracted | met | met, +28.3 ps | r5 +41.4 ps, r4 +10.3 ps | sign-off `slack` |
+| Hold at FF, TT and SS, routed and extracted | met | -9.64 ps at FF on 2 of 35,126 endpoints (`scan_in[7]` to `u_progress.skip_mask[147]_reg/SI`, `scan_in[6]` to `u_reg_cdc.rsp_data[13]_reg/SI` at -3.09 ps), -4.48 ps at TT on the first, pending; SS +1.9 ps (ECO stage: 15 cells, route clean) | r5 -0.43 ps at FF on 1 endpoint; r4 +1.9 ps (308 ECO cells) | sign-off `slack` |
+| Port skew, 5% of the period | 47.2 ps | met, 33.4 ps at SS | r5 37.8 ps; r4 49.3 ps (57 over) | sign-off `clocks` |
+| Clock-pin slew at TT | 60 ps | met, 45.9 ps | r5 48.1 ps | sign-off `clocks` |
+| Slew, capacitance, fan-out in both modes | clean | clean | clean in r5, r4 | sign-off `electrical` |
+| Clock insertion delay at SS | 350 ps | met, 297.1 ps (save); registers from 229.8 ps, branch means within 21.3 ps | r5 308.4 ps; r4 328.3 ps | `make clock-measure` |
+| Macro clock offset at SS | 100 +/- 25 ps | met, 85.9 to 104.7 ps, all 8 | r5 78.3 to 108.8 ps; r4 5 outside | `make clock-measure` |
+| Flops behind a clock gate | 95% at least | 99.85% | 99.85% in r5 | `make measure` |
+| Placed standard cells | corrected to the frozen RTL's count (plan, section 9) | 83,234 in the final netlist, 15 of them from the ECO stage; 75,171 synthesized | r5 84,712 | sign-off `size`, `5_4_eco_repair.txt` |
+| Utilization | 54% | 57.31% routed | r5 57.60% | `make measure` |
+| SLVT share | 35% at most | 2.94% | r5 2.89% | `make measure` |
+| Idle power / sustained-save power | 15% at most | 13.85% | r5 13.82% | `make power-final` |
+| Global-route delay against extracted, 200 worst paths | each within 5% | 189 of 200; ratios 0.940 to 1.058 (8 short paths into control registers read slow, 3 long paths read fast) | r5 191, r4 196 | `make correlation` |
+| Stage optimism against routed timing | within each stage's margin | place -26.2, cts -46.0, grt -7.8 ps against 100, 60, 45 | within in r5, r4 | `make correlation` |
+| Global route overflow | none | none | none in r5, r4 | global route log |
+| Die outline | 39,446 um2 at most | 157.015 x 251.224 um, 39,445.9 um2 | same in r5, r4 | sign-off `goals` |
 | RTL coverage | 90% lines and branches | 99.75% and 99.55% | | sign-off `coverage` |
-| Mutants | the bar | 90% (control 95%); 4 survivors argued equivalent (doc/review.rst, section 3) | same in r4 | sign-off `mutants` |
+| Mutants | the bar | 90% (control 95%); 4 survivors argued equivalent (doc/review.rst, section 3) | same in r5 | sign-off `mutants` |
 | Protocol models | no error | both models clean; 8 broken variants each caught | | `make model` |
 | Scan chains: trace and flush on the final netlist | 16 chains | 16 chains, 0 errors | | `make scan-flush` |
-| Hand-off views read back | match | fails on 4 figures at FF: the model's clock-to-output of `bl_rsp_data[372]` and `[375]` 3.55 ps early (tolerance 3 ps); every other figure within 3 ps at every corner | c1: within 2.6 ps at every corner | `make handoff-check` |
-| RTL against the final netlist | pass | pass, every item | r4 pass | sign-off `rtl` |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN on r5's results with the pending list and figure record of commit e0839aa; SIGNOFF FAIL at the release commit (slack, and the stale port skew row and figure record) | r4: SIGNOFF OPEN (clocks) | `runs/r5_release/signoff_verdict_summary.txt` |
-| Static IR drop at SS | 2% | 0.89% VDD, 1.07% VSS | r4 0.90% VDD, 0.77% VSS | sign-off `ir` |
-| Power at SS (workload run) | none stated | 49.02 mW | r4 49.08 mW | sign-off `power` |
-| DRC, LVS, routing, grid, macros, placement, crossings, equivalence, gate-level simulation | pass | pass | pass in r4, r2 | sign-off |
+| Hand-off views read back | match | match: every figure within 0.45 ps at every corner; self-test catches 3 of 3 broken views (on r5's views) | r5 with the views of release 1.3: 4 figures at FF 3.55 ps out; r5 with the output tables of commit 95b6ecf: every figure within 0.45 ps | `make handoff-check` |
+| RTL against the final netlist | pass | pass, every item | r5 pass | sign-off `rtl` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN on r6's results with the pending list and figure record of commit bc1180a; SIGNOFF FAIL at the release commit (slack) | r5: SIGNOFF OPEN (slack) | `runs/r6_release/signoff_verdict_summary.txt` |
+| Static IR drop at SS | 2% | 0.89% VDD, 0.98% VSS | r5 0.89% VDD, 1.07% VSS | sign-off `ir` |
+| Power at SS (workload run) | none stated | 48.99 mW | r5 49.02 mW | sign-off `power` |
+| DRC, LVS, routing, grid, macros, placement, crossings, equivalence, gate-level simulation | pass | pass | pass in r5, r4 | sign-off |
 
 ## What is closed and what is open
 
@@ -69,46 +72,47 @@ Murphi models (`make model`, interface section 9), each counterexample of a brok
 and the outcome stated wherever two requests meet (interface section 7, each with its directed case); the full
 RTL at LANES = 2 with the bench passing at 2, 3 and 4 lanes; reference model and generated cases; constraints
 for both modes; the technology set-up with per-layer R and C and per-cut via R fitted on run f01 and installed
-(`doc/flow_setup.rst`, whose figures are from run r5); floorplan with the die fixed at the outline of RTL freeze (goal
-met on runs r1, r2, r4 and r5), placement, scan (16 chains); global and detailed routing without overflow or
-router violations, fill and GDS; setup at every corner; hold at TT and SS, and at FF on every endpoint but one
-(run r5; the ECO stage routes every signal net again and fails on any router violation, `tests/eco` shows the
-check stop a route left at 49 violations); every electrical item in both modes; the clock tree: port skew,
-clock-pin slew, insertion and macro offsets (run r5: 37.8 ps, 48.1 ps at TT, 308.4 ps and 78.3 to 108.8 ps at
-SS); RTL against the final netlist (run r5, every item); the hand-off views of run r5 (`make handoff`;
-`doc/integration.rst` gives r5's figures).
+(`doc/flow_setup.rst`, whose figures are from run r6); floorplan with the die fixed at the outline of RTL freeze
+(goal met on runs r1 to r6), placement, scan (16 chains, regrouped by clock leaf within stretches after the
+clock tree); global and detailed routing without overflow or router violations, fill and GDS; setup at every
+corner; hold at SS, and at TT and FF on every endpoint but the two scan input port paths below (run r6; the ECO
+stage routes every signal net again and fails on any router violation, `tests/eco` shows the check stop a route
+left at 49 violations); every electrical item in both modes; the clock tree: port skew, clock-pin slew,
+insertion and macro offsets (run r6: 33.4 ps, 45.9 ps at TT, 297.1 ps and 85.9 to 104.7 ps at SS); RTL against
+the final netlist (run r6, every item); the hand-off views of run r6 (`make handoff`; `doc/integration.rst`
+gives r6's figures), whose output tables now come from the block's own timing.
 
 Open, each with its best figure, cause and the attempts made:
-- Hold at FF (sign-off `slack`, pending). Release 1.3: -0.43 ps on one endpoint, the port path from
-  `scan_in[10]` through its port buffer to `u_progress.map[899]_reg/SI`. Sign-off times a port from the
-  register nearest the mean clock arrival on the final extraction (155.2 ps at FF here); the ECO stage times it
-  from the reference register that the routed database's constraints fixed before routing, and left this path
-  at +5.0 ps on its own view and +2.3 ps on the flow's report. The fix is for the ECO stage to read the mode
-  constraints again after its extraction, as sign-off does; not made. Best: r4 +1.9 ps (308 ECO cells).
-- Correlation (own record). Release 1.3: 9 of the 200 worst paths differ by more than 5% between global route
-  and extraction (1.059 to 1.063; mean ratio 1.0036, mean absolute error 1.45%). All nine run from the input
-  `axi_wready` through two hold buffers to the enable pins of the fine gate `_128255_` and its eight copies:
-  short paths (219 to 225 ps) on which global route reads each short net's capacitance high (the port's net
-  3.4 fF against 2.6 fF extracted in trial t12, `runs/t1_trunk_trials/t12_correlation_path75.txt`), about
-  13 ps in all. The per-layer fit of run f01 gives capacitance per um and no term per net; no new fit was made.
-  Stage optimism is within every margin. r4: 4 paths, r2: 1, r1: 2, c1: 12.
-- Clock slew inside the tree at SS: the own measurement reads up to 100.4 ps at SS on a tree buffer's input
-  (`u_cg_restore_u_icg_tree_2_3/A`, after a long upper-level net); the SDC sets no clock-path slew limit, the
-  sign-off bar (60 ps at the register clock pins at TT) is met, and the register clock pins at SS are not
-  measured apart.
+- Hold at FF and TT (sign-off `slack`, pending). Release 1.4: -9.64 ps at FF on `scan_in[7]` to
+  `u_progress.skip_mask[147]_reg/SI` (-4.48 ps at TT) and -3.09 ps at FF on `scan_in[6]` to
+  `u_reg_cdc.rsp_data[13]_reg/SI`, both port paths into the first flop of a chain. The ECO stage repaired hold
+  on the routed database's extraction, where `scan_in[7]`'s path had +10.4 ps (its port buffer's net 15.2 fF),
+  and then routed every signal net again from its guides: that net came out at 8.3 fF, its wire delay fell from
+  25.9 to 9.5 ps, and its sharper slew raised the flop's hold time by 5.6 ps. The stage does not time or repair
+  again after its own route. The scan regrouping of commit dbc37fe made `u_progress.skip_mask[147]_reg` the
+  first flop of chain 7 (r5: `u_progress.map[145]_reg`). Fixes, not made: keep each chain's first flop, the one
+  nearest its port, in the regrouping; time the ECO stage's result again and repair what its route moved.
+  Attempts: r5 (-0.43 ps at FF on `scan_in[10]`, the port's reference register chosen before routing; fixed
+  in 5135aca, trial e6), r6 (this); best: r4 +1.9 ps with 308 ECO cells (release 1.2, open on clocks).
+- Correlation (own record). Release 1.4: 11 of the 200 worst paths differ by more than 5% between global route
+  and extraction (0.940 to 1.058; mean ratio 1.0040, mean absolute error 1.95%): 8 short paths (238 to 282 ps)
+  into control registers of `u_ctrl`, which global route reads 5.2 to 5.8% slow, and 3 long ones (two lane code
+  registers and the output `bl_rsp_data[416]`) read 5.3 to 6.1% fast. Release 1.3's nine were short paths from
+  `axi_wready`, whose short nets global route reads high in capacitance (3.4 against 2.6 fF extracted, trial
+  t12, `runs/t1_trunk_trials/t12_correlation_path75.txt`). The per-layer fit of run f01 gives capacitance per
+  um and no term per net; no new fit was made, and r6's paths were not read apart. Stage optimism is within
+  every margin. r5: 9, r4: 4, r2: 1, r1: 2, c1: 12.
+- Clock slew inside the tree at SS: the own measurement reads up to 106.4 ps at SS on a tree buffer's input
+  (`clock_always_on_tree_1_0/A`); the SDC sets no clock-path slew limit, the sign-off bar (60 ps at the
+  register clock pins at TT) is met, and the register clock pins at SS are not measured apart.
 - A finding of the directed bench (case `preempt_after_restore_error`): a preemption that follows a failed
   restore saves a tile with an all-zero map, and the save's status code replaces the restore's READ_ERR or
   FORMAT in STATUS, so software no longer sees the restore's error. The requirements do not decide this.
-- The scan chains are stitched by location after placement and not reordered by clock leaf after the tree.
-  Trial t13 regrouped each chain by leaf at the clock tree stage: half the hold repair, but long scan wires
-  (1,812 repair buffers, setup TNS -30.4 ns before repair); not kept (`runs/t1_trunk_trials`, section 7).
-- Read-back of the hand-off views (`make handoff-check`) on run r5: at FF the Liberty model's clock-to-output
-  of `bl_rsp_data[372]` and `bl_rsp_data[375]` is 3.55 ps earlier than the block's own timing, against a 3 ps
-  tolerance (c1: 2.6 ps). The model's load table leaves out the block's own wire to each output; no fix made.
+- The scan regrouping's stretch length (48 flops) is the one value tried (trial t14).
 
-The own correlation script fails `make signoff` on the nine paths; `make handoff-check` fails on the four
-figures. Each own script was seen to fail on a bad input (records of f01 and of the commits that added them;
-`make test-route-check` for the ECO stage's route check).
+The own correlation script fails `make signoff` on the eleven paths. Each own script was seen to fail on a bad
+input (records of f01 and of the commits that added them; `make test-route-check` for the ECO stage's route
+check, `make test-output-arcs` for the hand-off model's output tables).
 
 ## Tools
 
@@ -118,7 +122,7 @@ Verilator, Icarus Verilog, KLayout and Python 3; `make model` installs Debian's 
 
 ## Use
 
-    make test          # reference model tests, generated cases, bench, design checks, ECO route check
+    make test          # reference model tests, generated cases, bench, design checks, ECO route check, hand-off output tables
     make test-lanes    # the bench at LANES = 3 and 4
     make model         # Murphi protocol models and their broken variants (not in CI)
     make place         # synthesis, floorplan and placement into build/flow
@@ -140,14 +144,14 @@ Verilator, Icarus Verilog, KLayout and Python 3; `make model` installs Debian's 
     make handoff       # hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) into build/handoff
     make handoff-check # each hand-off view read back and compared (doc/integration.rst, section 2)
 
-Release 1.3 was made as `make signoff NUM_CORES=8 JOBS=10` with an empty build folder (run r5; the flow to
-GDS, of it detailed routing 51 minutes and the ECO stage's route about 40, then the sign-off command and the own
-measurements: 141 minutes to the ECO stage's first stop, then 94 minutes from the ECO stage on), followed by
-`signoff run signoff/tilemem.toml -D variant=base --out build/signoff/verdict` on the same results in a clean
-clone of commit e0839aa, whose pending list and figure record (`make signoff-record`) are written from r5;
-`runs/r5_release/record.rst` holds both verdicts and how the run was made. Releases 1.2 (commit 2564486, run
-r4, `runs/r4_release`, SIGNOFF OPEN), 1.1 (commit 5a01ac8, run r2) and 1.0 (commit 5850d9b, run r1) came
-before.
+Release 1.4 was made as `make signoff NUM_CORES=8 JOBS=10` with an empty build folder (run r6; the flow to
+GDS, of it detailed routing 44 minutes and the ECO stage's route about 40, then the sign-off command and the own
+measurements: 59 minutes to the stop during the first detailed route, then 157 minutes from the clock tree
+stage on), followed by `signoff run signoff/tilemem.toml -D variant=base --out build/signoff/verdict` on the
+same results in a clean clone of commit bc1180a, whose pending list and figure record (`make signoff-record`)
+are written from r6; `runs/r6_release/record.rst` holds both verdicts and how the run was made. Releases 1.3
+(commit 71d403e, run r5, `runs/r5_release`, SIGNOFF OPEN), 1.2 (commit 2564486, run r4), 1.1 (commit 5a01ac8,
+run r2) and 1.0 (commit 5850d9b, run r1) came before.
 
 A flow run is named by `FLOW_VARIANT` (default `base`); `make signoff FLOW_VARIANT=c1` judges run c1. The
 documents are in `doc/`: the plan (`plan.rst`, the specification with floorplan, clocking, sizes and margins),
@@ -156,6 +160,5 @@ notes (`integration.rst`) and the flow set-up record (`flow_setup.rst`).
 
 `.ci/run` runs `make ci`: the tests beside the flow through placement with its floorplan check, then the
 measurements on the placed database beside the early sign-off. From a clean clone with an empty build folder and
-an empty HOME it took 14 min 36 s (`NUM_CORES=4 JOBS=4`, commit e148205; 15 min 44 s on the release commit
-71d403e). The flow to GDS (about 2 hours on eight
-threads) and the whole sign-off run (about 30 minutes at -j 10) are left out of CI.
+an empty HOME it took 15 min 6 s (`NUM_CORES=4 JOBS=4`, commit d265899; 14 min 36 s on e148205). The flow to
+GDS (about 2 hours on eight threads) and the whole sign-off run (about 22 minutes at -j 10) are left out of CI.
