@@ -160,5 +160,5 @@ notes (`integration.rst`) and the flow set-up record (`flow_setup.rst`).
 
 `.ci/run` runs `make ci`: the tests beside the flow through placement with its floorplan check, then the
 measurements on the placed database beside the early sign-off. From a clean clone with an empty build folder and
-an empty HOME it took 15 min 6 s (`NUM_CORES=4 JOBS=4`, commit d265899; 14 min 36 s on e148205). The flow to
+an empty HOME it took 15 min 35 s (`NUM_CORES=4 JOBS=4`, commit 1807650; 15 min 6 s on d265899). The flow to
 GDS (about 2 hours on eight threads) and the whole sign-off run (about 22 minutes at -j 10) are left out of CI.
