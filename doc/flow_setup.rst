@@ -179,7 +179,8 @@ Run r6 (release 1.4, the final run) is the latest, and its record (``runs/r6_rel
 correlation record that the next blocks take over: 11 of the 200 paths more than 5% apart (all 200 from 0.940
 to 1.058, mean ratio 1.0040, mean absolute error 1.95%), so the first correlation result is not met. Eight are
 short paths (238 to 282 ps) into control registers, which global route reads 5.2 to 5.8% slow, and three are
-long ones (two lane code registers and one output), read 5.3 to 6.1% fast; they were not read apart. Every
+long ones (two lane code registers and one output), read 5.3 to 6.1% fast. On one of each, global route reads the input port's net high (15.9 against 13.3 fF)
+and one internal net low (7.2 against 9.3 fF) (``runs/r6_release/correlation_paths_166_11.txt``). Every
 stage was within its margin (place -26.2 ps, cts -46.0 ps, grt -7.8 ps), so the second result is met. The
 margins that r6 derives are not installed. The table below is from run r6's record.
 

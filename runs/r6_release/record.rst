@@ -86,8 +86,11 @@ The open items, each with its cause:
   (r5: ``u_progress.map[145]_reg``); chain 6's first flop is r5's.
 * Correlation (own record): 8 short paths (238 to 282 ps) into control registers of ``u_ctrl`` read 5.2 to
   5.8% slow at global route, and 3 long ones (``g_lane[0].u_lane.code[39]_reg`` and ``code[103]_reg``, and the
-  output ``bl_rsp_data[416]``) 5.3 to 6.1% fast. Release 1.3's nine misses were other paths. These were not
-  read apart; no new RC fit was made.
+  output ``bl_rsp_data[416]``) 5.3 to 6.1% fast. Release 1.3's nine misses were other paths. Two of r6's were read apart (``runs/r6_release/correlation_paths_166_11.txt``): on the ``u_ctrl`` path from
+  ``preempt_req``, global route reads the input port's net at 15.9 fF against 13.3 fF extracted, 10 of the 14
+  ps; on the path to ``bl_rsp_data[416]`` it reads one internal net at 7.2 fF against 9.3 fF, 24.5 ps less
+  delay on that stage. The per-layer fit of run f01 gives capacitance per um and no term per net, so a port
+  net read high and an internal net read low both fall outside it; no new fit was made.
 
 3. Reading
 ==========

@@ -99,9 +99,12 @@ Open, each with its best figure, cause and the attempts made:
   into control registers of `u_ctrl`, which global route reads 5.2 to 5.8% slow, and 3 long ones (two lane code
   registers and the output `bl_rsp_data[416]`) read 5.3 to 6.1% fast. Release 1.3's nine were short paths from
   `axi_wready`, whose short nets global route reads high in capacitance (3.4 against 2.6 fF extracted, trial
-  t12, `runs/t1_trunk_trials/t12_correlation_path75.txt`). The per-layer fit of run f01 gives capacitance per
-  um and no term per net; no new fit was made, and r6's paths were not read apart. Stage optimism is within
-  every margin. r5: 9, r4: 4, r2: 1, r1: 2, c1: 12.
+  t12, `runs/t1_trunk_trials/t12_correlation_path75.txt`). Two of r6's were read apart (`runs/r6_release/correlation_paths_166_11.txt`): on the `u_ctrl` path from
+  `preempt_req`, global route reads the input port's net at 15.9 fF against 13.3 fF extracted, 10 of the 14
+  ps; on the path to `bl_rsp_data[416]` it reads one internal net at 7.2 fF against 9.3 fF, 24.5 ps less delay
+  on that stage. The per-layer fit of run f01 gives capacitance per um and no term per net, so a port net read
+  high and an internal net read low both fall outside it; no new fit was made. Stage optimism is
+  within every margin. r5: 9, r4: 4, r2: 1, r1: 2, c1: 12.
 - Clock slew inside the tree at SS: the own measurement reads up to 106.4 ps at SS on a tree buffer's input
   (`clock_always_on_tree_1_0/A`); the SDC sets no clock-path slew limit, the sign-off bar (60 ps at the
   register clock pins at TT) is met, and the register clock pins at SS are not measured apart.
