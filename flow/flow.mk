@@ -168,8 +168,18 @@ route: cts
 	$(call flow_stage,route,$(FLOW_ROUTE_FILES),$(FLOW_ROUTE_SECTIONS),do-route,$(FLOW_RESULTS)/5_route.odb)
 	$(call flow_stage_report,5_route)
 
+# Two rounds. The first trims the macro clock taps, repairs hold on the
+# routed database's extraction and routes every signal net again from its
+# guide (5_4_eco_1.odb). The second repairs hold on the extraction of that
+# route and routes only the nets that it changes (5_4_eco.odb).
+FLOW_ECO_RUN = run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_hold.tcl ECO_MODE_SDC=$(FLOW_RESULTS)/1_2_yosys.sdc
+FLOW_ECO_ROUND_1 = $(FLOW_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_1 ECO_ROUTE=all ECO_TRIM=1 \
+                     ECO_INPUT=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(FLOW_RESULTS)/5_4_eco_1.odb
+FLOW_ECO_ROUND_2 = $(FLOW_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco ECO_ROUTE=changed ECO_TRIM=0 \
+                     ECO_INPUT=$(FLOW_RESULTS)/5_4_eco_1.odb ECO_OUTPUT=$(FLOW_RESULTS)/5_4_eco.odb
+
 eco: route
-	$(call flow_stage,eco,$(FLOW_ECO_FILES),$(FLOW_ECO_SECTIONS),run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_MODE_SDC=$(FLOW_RESULTS)/1_2_yosys.sdc ECO_OUTPUT=$(FLOW_RESULTS)/5_4_eco.odb,$(FLOW_RESULTS)/5_4_eco.odb)
+	$(call flow_stage,eco,$(FLOW_ECO_FILES),$(FLOW_ECO_SECTIONS),$(FLOW_ECO_ROUND_1) && $(ORFS) $(FLOW_ECO_ROUND_2),$(FLOW_RESULTS)/5_4_eco.odb)
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	$(call flow_stage_report,5_4_eco)
 

@@ -1,6 +1,11 @@
 # ----------------------------------------------------------------------------
 # eco_hold.tcl  Macro clock trim and hold repair on the routed, filled
 #               database
+#
+# One round a session. The flow runs two: the first trims the macro clock
+# taps, repairs hold and routes every signal net again from its guide
+# (ECO_ROUTE=all); the second repairs hold on the extraction of that route
+# and routes only the nets that it changes (ECO_ROUTE=changed, ECO_TRIM=0).
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -25,6 +30,31 @@ if {[env_var_exists_and_non_empty ECO_MODE_SDC]} {
   set input_sdc [file normalize $::env(ECO_MODE_SDC)]
 }
 set output_sdc "[file rootname $output].sdc"
+# Reports are named after the output database
+set stem [file rootname [file tail $output]]
+
+# ECO_ROUTE says which nets the round routes again. 'all': every signal
+# net from its global route guide, as the flow's detailed route does
+# (the first round). 'changed': only the nets that this round changed,
+# into the wires of the others (the second round, which times the first
+# round's own route and must leave the nets that it timed as they are);
+# where that route does not end clean, every signal net is routed again
+# from its guide, and the report says so. ECO_TRIM = 0 leaves the macro
+# clock taps as they are.
+set route_mode all
+if {[env_var_exists_and_non_empty ECO_ROUTE]} {
+  set route_mode $::env(ECO_ROUTE)
+}
+if {$route_mode ni {all changed}} {
+  error "eco_hold: ECO_ROUTE is '$route_mode', not all or changed"
+}
+set trim_taps 1
+if {[env_var_exists_and_non_empty ECO_TRIM]} {
+  set trim_taps $::env(ECO_TRIM)
+}
+if {$trim_taps ni {0 1}} {
+  error "eco_hold: ECO_TRIM is '$trim_taps', not 0 or 1"
+}
 if {$input eq $output} {
   error "eco_hold: ECO_OUTPUT must not be the input database $input"
 }
@@ -262,6 +292,9 @@ foreach inst $macros {
   }
   set offset [dict get $offsets $name]
   set cells [expr {round(($offset - $macro_offset) / $delay_step)}]
+  if {!$trim_taps} {
+    set cells 0
+  }
   set head [$copy findITerm CLK]
   set change 0
   if {$cells > 0} {
@@ -414,26 +447,41 @@ dict for {name net} $changed {
 puts [format "ECO: %d new cells, %d resized, %d moved; %d changed nets, %d wires destroyed" \
   $new_cells $resized_cells $moved_cells [dict size $changed] $destroyed]
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_${stem}.rpt
 
-# Every signal net is then routed again from its global route guide. Run
-# c1e2 routed only the changed nets into the old wires: the router stopped
-# once on a pin without an access point (DRT-1231) and then held at 49
-# violations (7 shorts beside new cells, the rest spacing of the clock trunk
-# nets to the rails) for eight passes. A route of the whole block from the
-# guides is the flow's own detailed route, which ends clean.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+# In the first round every signal net is then routed again from its
+# global route guide. Run c1e2 routed only the changed nets into the old
+# wires: the router stopped once on a pin without an access point
+# (DRT-1231) and then held at 49 violations (7 shorts beside new cells,
+# the rest spacing of the clock trunk nets to the rails) for eight passes.
+# A route of the whole block from the guides is the flow's own detailed
+# route, which ends clean. It also changes the wires of nets that the
+# repair did not touch: in run r6 it shortened the port net of scan_in[7]
+# from 15.2 to 8.3 fF after the repair had left that path at +10.4 ps,
+# and sign-off read -9.64 ps at FF. The second round therefore times the
+# first round's route on its own extraction and routes only what it
+# changes.
+proc destroy_signal_wires {} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
+  return $count
 }
-puts "ECO: wires of $rerouted signal nets destroyed, routed again from their guides"
+set rerouted [dict size $changed]
+if {$route_mode eq "all"} {
+  set rerouted [destroy_signal_wires]
+  puts "ECO: wires of $rerouted signal nets destroyed, routed again from their guides"
+} else {
+  puts "ECO: only the [dict size $changed] changed nets are routed again"
+}
 
 # ----------------------------------------------------------------------------
 # Detailed routing
@@ -453,7 +501,7 @@ lappend route_args -verbose 1
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
   set route_args $::env(DETAILED_ROUTE_ARGS)
 }
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set drc_report $::env(REPORTS_DIR)/${stem}_drc.rpt
 lappend route_args -output_drc $drc_report
 
 # The router can stop on a pin without an access point (DRT-1231), also on
@@ -489,7 +537,19 @@ proc route_changed_nets {} {
   return [tilemem::route_violations $text]
 }
 
-set violations [route_changed_nets]
+# A round that changed nothing routes nothing
+set route_result "not routed: no changed nets"
+set violations 0
+if {$route_mode eq "all" || [dict size $changed]} {
+  set violations [route_changed_nets]
+  set route_result "$route_mode nets routed"
+}
+if {$route_mode eq "changed" && $violations > 0} {
+  set rerouted [destroy_signal_wires]
+  puts "ECO: the route of the changed nets ended with $violations violations; wires of $rerouted signal nets destroyed, routed again from their guides"
+  set route_result "changed nets left $violations violations, all nets routed again"
+  set violations [route_changed_nets]
+}
 
 # Rerouted nets can break antenna rules again
 set antenna_rounds 0
@@ -502,7 +562,7 @@ while {[check_antennas] && $antenna_rounds < $antenna_limit} {
   set violations [route_changed_nets]
   incr antenna_rounds
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
 if {![design_is_routed]} {
   error "eco_hold: unrouted nets after the ECO"
 }
@@ -557,12 +617,14 @@ lappend summary_lines "" \
   "moved_cells           $moved_cells" \
   "legalization          $legalization" \
   "changed_nets          [dict size $changed]" \
+  "route_mode            $route_mode" \
+  "route_result          $route_result" \
   "rerouted_nets         $rerouted" \
   "access_rounds         $access_rounds" \
   "antenna_rounds        $antenna_rounds" \
   "route_violations      $violations" \
   "" {*}$trim_lines
-set report [open $::env(REPORTS_DIR)/5_4_eco_repair.txt w]
+set report [open $::env(REPORTS_DIR)/${stem}_repair.txt w]
 puts $report [join $summary_lines \n]
 close $report
 puts [join $summary_lines \n]
