@@ -503,6 +503,13 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
 }
 set drc_report $::env(REPORTS_DIR)/${stem}_drc.rpt
 lappend route_args -output_drc $drc_report
+# A route of the changed nets alone stops after 20 iterations, unless the
+# flow sets its own end iteration: in trial e7 it held at the same count from
+# the fifth iteration to the sixtieth
+set full_route_args $route_args
+if {$route_mode eq "changed" && ![env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter 20
+}
 
 # The router can stop on a pin without an access point (DRT-1231), also on
 # nets that the ECO did not touch. Those nets lose their wires too, and the
@@ -518,7 +525,7 @@ proc route_changed_nets {} {
       break
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {$message ne "DRT-1231" || ![llength $pins] || $access_rounds >= 3} {
+    if {$message ne "DRT-1231" || ![llength $pins] || $access_rounds >= 5} {
       error "eco_hold: detailed_route stopped: $message"
     }
     incr access_rounds
@@ -544,10 +551,40 @@ if {$route_mode eq "all" || [dict size $changed]} {
   set violations [route_changed_nets]
   set route_result "$route_mode nets routed"
 }
+# Trial e7 (this round on run r6's ECO output) routed its 24 changed nets
+# into the old wires and held at 39 violations for 60 iterations: shorts
+# and end-of-line spacing between the new nets near the west-edge ports and
+# the old wires of their neighbours, which the router kept. The nets of each
+# violation lose their wires, both sides, and are routed again, twice at
+# most; each of these routes stops after 20 iterations (see Detailed
+# routing).
+set violation_rounds 0
+while {$route_mode eq "changed" && $violations > 0 && $violation_rounds < 2} {
+  set names [tilemem::violation_nets $drc_report]
+  if {![llength $names]} {
+    break
+  }
+  incr violation_rounds
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  puts "ECO: $violations violations; wires of $count of their [llength $names] nets destroyed, routed again"
+  set violations [route_changed_nets]
+}
 if {$route_mode eq "changed" && $violations > 0} {
   set rerouted [destroy_signal_wires]
   puts "ECO: the route of the changed nets ended with $violations violations; wires of $rerouted signal nets destroyed, routed again from their guides"
   set route_result "changed nets left $violations violations, all nets routed again"
+  set route_args $full_route_args
   set violations [route_changed_nets]
 }
 
@@ -621,6 +658,7 @@ lappend summary_lines "" \
   "route_result          $route_result" \
   "rerouted_nets         $rerouted" \
   "access_rounds         $access_rounds" \
+  "violation_rounds      $violation_rounds" \
   "antenna_rounds        $antenna_rounds" \
   "route_violations      $violations" \
   "" {*}$trim_lines

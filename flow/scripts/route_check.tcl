@@ -19,6 +19,29 @@ namespace eval tilemem {
     return [lindex $counts end]
   }
 
+  # Names of the nets in a detailed route's violation report, each once
+  # ('srcs: net:A net:B' lines; other sources are left out)
+  proc violation_nets {report} {
+    if {![file exists $report]} {
+      error "route_check: no violation report $report"
+    }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set names {}
+    foreach line [split $text \n] {
+      if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        continue
+      }
+      foreach source [split [string trim $sources]] {
+        if {[string match net:* $source]} {
+          lappend names [string range $source 4 end]
+        }
+      }
+    }
+    return [lsort -unique $names]
+  }
+
   # An error unless the route ended with no violation
   proc require_clean_route {violations drc_report} {
     if {![string is integer -strict $violations] || $violations != 0} {
