@@ -53,6 +53,9 @@ r5      71d403e      2       routed, release 1.3     +37.4     0          +2.3  
 e6      5135aca      2       hold ECO trial, cut     +40.0     0          +5.1    n/a        n/a   12,141.5     e6_eco_constraints
 t14     ccf68f9+     2       global route trial      +24.6     0          +2.3    0          n/a   12,141.5     t1_trunk_trials
 r6      dbc37fe      2       routed, release 1.4     +32.4     0          -3.0    0          0     12,141.5     r6_release
+e7      493197d      2       hold ECO round 2, cut   +28.4     0          +5.1    n/a        39    12,141.5     e7_eco_second_round
+t15     493197d+     2       clock tree trial        -14.3     -41.4      +8.6    n/a        n/a   12,141.5     t15_tree_repeaters
+t15c    493197d+     2       clock tree trial        -17.6     -54.6      +7.7    n/a        n/a   12,141.5     t15_tree_repeaters
 ======= ============ ======= ======================= ========= ========== ======= ========== ===== ============ ======================
 
 The trial runs were made on the working tree before the commit that set ``LANES``; their figures are kept because
@@ -132,3 +135,10 @@ stopped in its first detailed route (the stages before the clock tree have the s
 ``r6_release/record.rst``); its slack and hold are from the flow's final report on OpenRCX extraction after
 that stage, with the port references that the ECO stage chose (sign-off: setup +28.3 ps, hold -9.64 ps at FF on
 two scan input port paths), and its area is at placement, which equals r5's.
+
+Trial e7 is the second round of the hold ECO stage of commit 493197d on a copy of run r6's ECO output; its slack
+is at SS on the input's extraction, its hold figure the repair's own estimate (both corners), its DRC column
+the violations at which the route of the changed nets held; it was stopped when the round fell back to a
+route of every net. Trials t15 and t15c ran the clock tree stage on release run r7's placement with
+repeaters on long tree nets (``493197d+``); their slack and hold are at the clock tree stage on placement
+estimates (hold at FF), before the global route repair.
