@@ -306,6 +306,17 @@ sign-off takes as its reference (the one nearest the mean clock arrival); in run
 database's constraints, whose references the clock tree stage had chosen on placement estimates, and one scan
 input port path that it had left at +5.0 ps missed hold in sign-off by 0.43 ps at FF.
 
+The route of every net from its guide also changes the wires of nets that the repair did not touch: in run r6
+it shortened the port net of ``scan_in[7]`` from 15.2 to 8.3 fF after the repair had left that path at
++10.4 ps, and sign-off read -9.64 ps at FF. The stage therefore runs a second round on the first round's
+output (``ECO_ROUTE=changed``, no trim): it extracts that route, times it with the mode constraints read after
+the extraction, repairs hold to the same 5 ps margin and routes only the nets that it changed, into the wires
+of the others. Where that route leaves violations, the nets of each violation lose their wires and are routed
+again (twice at most); only if violations remain then is every net routed again from its guide. Trial e7 (the
+second round alone on r6's ECO output, ``runs/e7_eco_second_round/record.rst``) saw r6's miss at -9.4 ps at FF
+and repaired it with 9 buffers, but its route of the changed nets alone held at 39 violations against old wires,
+which is why the violation nets are freed.
+
 The clock buffers are SLVT (BUFx16f and BUFx12f), as are the root gates and the gate copies; the delay cells
 are RVT. The figures of each run are in its record under ``runs/``. Run c1 built the first own tree; two of its
 faults remained (``runs/c1_route/record.rst``): a leaf may straddle a macro column and be routed around its

@@ -8,6 +8,9 @@
 #   route_violations.log  run c1e2, last iteration held at 49 violations
 #   route_no_count.log    run r1e, an iteration cut before its count
 # The check must pass the first and stop the stage on the other two.
+# route_violations.rpt is an excerpt of trial e7's violation report (four
+# violations, one of them against VDD): the second round of the ECO stage
+# frees the wires of the nets that it names, each once.
 
 source flow/scripts/route_check.tcl
 
@@ -44,6 +47,23 @@ foreach {name pattern} $expected {
     incr failures
   }
 }
+# Nets of a violation report, and no report at all
+set names [tilemem::violation_nets tests/cases/eco/route_violations.rpt]
+set expected_names {VDD {bl_wr_data[99]} clknet_0_reg_clk net1015 net1785 net20554}
+if {$names eq [lsort -unique $expected_names]} {
+  puts "route-check: route_violations.rpt: [llength $names] nets (expected)"
+} else {
+  puts "route-check: route_violations.rpt: $names (expected [lsort -unique $expected_names])"
+  incr failures
+}
+if {[catch {tilemem::violation_nets tests/cases/eco/no_such_report.rpt} message] && \
+    [regexp {^route_check: no violation report} $message]} {
+  puts "route-check: no_such_report.rpt: $message (expected)"
+} else {
+  puts "route-check: no_such_report.rpt: no error (expected one)"
+  incr failures
+}
+
 if {$failures} {
   puts "ROUTE CHECK TEST FAIL"
   exit 1
