@@ -51,3 +51,9 @@ the mean clock arrival; r6 had 33.4 ps at SS, and the port registers lie in ever
 branch means that widens from 26.7 to 36.4 ps puts that margin at risk, and the release run was to close hold. The change waits for a balancing that evens out branch means (for example a
 finer delay step, or a target that allows half a step above it), to be judged at global route with the port
 skew read there.
+
+Trial t16 (t15c with the balancing's delay-cell count rounded to the nearest cell instead of down, same
+placement, 4 threads) was stopped after the balancing: round 0 added 265 delay cells (t15c: 200) and round 1
+left the latest register at 340.5 ps at SS against the 300 ps target, since each level of a branch rounds up
+on its own and the overshoot adds up down the tree. A balancing of branch means needs a rule that sees the
+whole branch, not a rounding at each cell.
