@@ -90,7 +90,11 @@ The open items, each with its cause:
   ``preempt_req``, global route reads the input port's net at 15.9 fF against 13.3 fF extracted, 10 of the 14
   ps; on the path to ``bl_rsp_data[416]`` it reads one internal net at 7.2 fF against 9.3 fF, 24.5 ps less
   delay on that stage. The per-layer fit of run f01 gives capacitance per um and no term per net, so a port
-  net read high and an internal net read low both fall outside it; no new fit was made.
+  net read high and an internal net read low both fall outside it; no new fit was made. All eleven were split
+  net by net afterwards (``correlation_analysis.rst``): the port net's capacitance per um on M5 is read at the
+  block's average coupling while it has few neighbours, the long paths run through bundled nets with
+  neighbours on both sides and through two placement-buffer trees routed the long way; no per-layer value
+  removes both groups.
 
 3. Reading
 ==========
