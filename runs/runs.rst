@@ -57,6 +57,7 @@ e7      493197d      2       hold ECO round 2, cut   +28.4     0          +5.1  
 t15     493197d+     2       clock tree trial        -14.3     -41.4      +8.6    n/a        n/a   12,141.5     t15_tree_repeaters
 t15c    493197d+     2       clock tree trial        -17.6     -54.6      +7.7    n/a        n/a   12,141.5     t15_tree_repeaters
 t16     493197d+     2       clock tree, stopped     n/a       n/a        n/a     n/a        n/a   12,141.5     t15_tree_repeaters
+t17     493197d+     2       clock tree trial        -20.6     -76.0      +4.4    n/a        n/a   12,141.5     t15_tree_repeaters
 ======= ============ ======= ======================= ========= ========== ======= ========== ===== ============ ======================
 
 The trial runs were made on the working tree before the commit that set ``LANES``; their figures are kept because
@@ -143,4 +144,4 @@ the violations at which the route of the changed nets held; it was stopped when 
 route of every net. Trials t15 and t15c ran the clock tree stage on release run r7's placement with
 repeaters on long tree nets (``493197d+``); their slack and hold are at the clock tree stage on placement
 estimates (hold at FF), before the global route repair. Trial t16 was stopped in its clock tree stage, after the
-latency balancing.
+latency balancing. Trial t17 ran its clock tree stage and was stopped before global route.

@@ -57,3 +57,10 @@ placement, 4 threads) was stopped after the balancing: round 0 added 265 delay c
 left the latest register at 340.5 ps at SS against the 300 ps target, since each level of a branch rounds up
 on its own and the overshoot adds up down the tree. A balancing of branch means needs a rule that sees the
 whole branch, not a rounding at each cell.
+
+Trial t17 (t15c with the count rounded to the nearest cell only ahead of the root gates and the always-on
+buffer, floor elsewhere; same placement, 4 threads) ran the clock tree stage: the restore branch took its
+cell (means 291.3 and 299.1 ps at SS against 260.8 and 268.6 in t15c), but so did the always-on branch (312.6
+and 315.8 ps), and the branch means spread over 36.1 ps (279.7 to 315.8 ps), as in t15c; the latest
+register read 316.8 ps and setup -20.6 ps at this stage. It was stopped before global route. A delay step
+finer than one BUFx2 (25 to 27 ps at SS) is what the branch means need.
