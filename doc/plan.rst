@@ -308,14 +308,15 @@ input port path that it had left at +5.0 ps missed hold in sign-off by 0.43 ps a
 
 The route of every net from its guide also changes the wires of nets that the repair did not touch: in run r6
 it shortened the port net of ``scan_in[7]`` from 15.2 to 8.3 fF after the repair had left that path at
-+10.4 ps, and sign-off read -9.64 ps at FF. The stage therefore runs a second round on the first round's
-output (``ECO_ROUTE=changed``, no trim): it extracts that route, times it with the mode constraints read after
-the extraction, repairs hold to the same 5 ps margin and routes only the nets that it changed, into the wires
-of the others. Where that route leaves violations, the nets of each violation lose their wires and are routed
-again (twice at most); only if violations remain then is every net routed again from its guide. Trial e7 (the
-second round alone on r6's ECO output, ``runs/e7_eco_second_round/record.rst``) saw r6's miss at -9.4 ps at FF
-and repaired it with 9 buffers, but its route of the changed nets alone held at 39 violations against old wires,
-which is why the violation nets are freed.
++10.4 ps, and sign-off read -9.64 ps at FF. A second round on the first round's output (``FLOW_ECO_ROUNDS =
+2``, ``ECO_ROUTE=changed``, no trim) extracts that route, times it with the mode constraints read after the
+extraction, repairs hold to the same 5 ps margin and routes only the nets that it changed, into the wires of the
+others; where that route leaves violations, the nets of each violation lose their wires and are routed again
+(twice at most), and only then is every net routed again. It saw r6's miss (-9.4 ps at FF) and repaired it with
+9 buffers, in trial e7 and in run r7, but the route of its 24 changed nets held at 39 violations (shorts and
+end-of-line spacing near the new buffers at the west-edge ports and along the south edge), the same 39 after the
+wires of their nets were freed (``runs/e7_eco_second_round/record.rst``, ``runs/r7_stopped/record.rst``). The
+round is therefore off, and the hold miss of r6 stands (README).
 
 The clock buffers are SLVT (BUFx16f and BUFx12f), as are the root gates and the gate copies; the delay cells
 are RVT. The figures of each run are in its record under ``runs/``. Run c1 built the first own tree; two of its

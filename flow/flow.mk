@@ -168,18 +168,28 @@ route: cts
 	$(call flow_stage,route,$(FLOW_ROUTE_FILES),$(FLOW_ROUTE_SECTIONS),do-route,$(FLOW_RESULTS)/5_route.odb)
 	$(call flow_stage_report,5_route)
 
-# Two rounds. The first trims the macro clock taps, repairs hold on the
-# routed database's extraction and routes every signal net again from its
-# guide (5_4_eco_1.odb). The second repairs hold on the extraction of that
-# route and routes only the nets that it changes (5_4_eco.odb).
+# The first round trims the macro clock taps, repairs hold on the routed
+# database's extraction and routes every signal net again from its guide
+# (5_4_eco_1.odb). FLOW_ECO_ROUNDS = 2 adds a second round, which repairs
+# hold on the extraction of that route and routes only the nets that it
+# changes (5_4_eco.odb). It is off: in release run r7 the route of the
+# second round's 24 changed nets held at the same 39 violations before and
+# after their wires were freed, and the round would then route every net
+# again (runs/r7_stopped). With one round, 5_4_eco_1.odb is copied to
+# 5_4_eco.odb.
+FLOW_ECO_ROUNDS ?= 1
 FLOW_ECO_RUN = run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_hold.tcl ECO_MODE_SDC=$(FLOW_RESULTS)/1_2_yosys.sdc
 FLOW_ECO_ROUND_1 = $(FLOW_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_1 ECO_ROUTE=all ECO_TRIM=1 \
                      ECO_INPUT=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(FLOW_RESULTS)/5_4_eco_1.odb
 FLOW_ECO_ROUND_2 = $(FLOW_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco ECO_ROUTE=changed ECO_TRIM=0 \
                      ECO_INPUT=$(FLOW_RESULTS)/5_4_eco_1.odb ECO_OUTPUT=$(FLOW_RESULTS)/5_4_eco.odb
+FLOW_ECO_LAST = $(if $(filter 2,$(FLOW_ECO_ROUNDS)),$(ORFS) $(FLOW_ECO_ROUND_2),\
+                  cp $(FLOW_RESULTS)/5_4_eco_1.odb $(FLOW_RESULTS)/5_4_eco.odb && \
+                  cp $(FLOW_RESULTS)/5_4_eco_1.sdc $(FLOW_RESULTS)/5_4_eco.sdc && \
+                  cp $(FLOW_REPORTS)/5_4_eco_1_repair.txt $(FLOW_REPORTS)/5_4_eco_repair.txt)
 
 eco: route
-	$(call flow_stage,eco,$(FLOW_ECO_FILES),$(FLOW_ECO_SECTIONS),$(FLOW_ECO_ROUND_1) && $(ORFS) $(FLOW_ECO_ROUND_2),$(FLOW_RESULTS)/5_4_eco.odb)
+	$(call flow_stage,eco,$(FLOW_ECO_FILES),$(FLOW_ECO_SECTIONS),$(FLOW_ECO_ROUND_1) && $(FLOW_ECO_LAST),$(FLOW_RESULTS)/5_4_eco.odb)
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	$(call flow_stage_report,5_4_eco)
 

@@ -58,6 +58,7 @@ t15     493197d+     2       clock tree trial        -14.3     -41.4      +8.6  
 t15c    493197d+     2       clock tree trial        -17.6     -54.6      +7.7    n/a        n/a   12,141.5     t15_tree_repeaters
 t16     493197d+     2       clock tree, stopped     n/a       n/a        n/a     n/a        n/a   12,141.5     t15_tree_repeaters
 t17     493197d+     2       clock tree trial        -20.6     -76.0      +4.4    n/a        n/a   12,141.5     t15_tree_repeaters
+r7      6ad7a82      2       ECO round 2, stopped    +28.4     0          +5.1    0          39    12,141.5     r7_stopped
 ======= ============ ======= ======================= ========= ========== ======= ========== ===== ============ ======================
 
 The trial runs were made on the working tree before the commit that set ``LANES``; their figures are kept because
@@ -145,3 +146,8 @@ route of every net. Trials t15 and t15c ran the clock tree stage on release run 
 repeaters on long tree nets (``493197d+``); their slack and hold are at the clock tree stage on placement
 estimates (hold at FF), before the global route repair. Trial t16 was stopped in its clock tree stage, after the
 latency balancing. Trial t17 ran its clock tree stage and was stopped before global route.
+
+Run r7 stopped in the ECO stage's second round (commit 6ad7a82, started at 493197d, which differs only in that
+stage); its slack is at SS on the extraction of the first round's route, its hold figure the second round's
+repair estimate (both corners), its DRC column the violations at which the route of the changed nets held, in
+both of its routes.

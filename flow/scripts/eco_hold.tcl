@@ -2,10 +2,12 @@
 # eco_hold.tcl  Macro clock trim and hold repair on the routed, filled
 #               database
 #
-# One round a session. The flow runs two: the first trims the macro clock
-# taps, repairs hold and routes every signal net again from its guide
-# (ECO_ROUTE=all); the second repairs hold on the extraction of that route
-# and routes only the nets that it changes (ECO_ROUTE=changed, ECO_TRIM=0).
+# One round a session. The first trims the macro clock taps, repairs hold
+# and routes every signal net again from its guide (ECO_ROUTE=all); a
+# second round (flow.mk's FLOW_ECO_ROUNDS = 2, off) repairs hold on the
+# extraction of that route and routes only the nets that it changes
+# (ECO_ROUTE=changed, ECO_TRIM=0). In release run r7 that route held at 39
+# violations, the same before and after the wires of their nets were freed.
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl

@@ -26,6 +26,12 @@ slack is open on those endpoints alone. The own clock measurement passes (insert
 offset within 100 +/- 25 ps, 85.9 to 104.7 ps); the own correlation record fails on 11 of 200 paths, so
 `make signoff` exits 2. Release 1.3 (run r5) missed hold on one endpoint by 0.43 ps at FF.
 
+After release 1.4, run r7 tried a second ECO round that times and repairs the first round's own route: it saw
+r6's miss (-9.4 ps at FF) and repaired it with 9 buffers, but its route of the 24 changed nets into the other
+nets' wires held at 39 violations, the same after their nets' wires were freed, and r7 was stopped before the
+finishing steps (`runs/r7_stopped/record.rst`). The round is off (`FLOW_ECO_ROUNDS = 1`), so the flow at the
+head of the repository builds what release 1.4 built.
+
 ## Targets and results
 
 Each figure names its run; runs and their commits are listed in `runs/runs.rst`, and each run's record is in its
@@ -39,7 +45,7 @@ sign-off at the release commit.
 | Save of the slowest compressed tile | 1,150 cycles | 1,103 cycles | same in all | bench, `slow_drain_cycles` |
 | Quad read latency | 5 cycles | 4 cycles | same in all | bench, `quad_read_cycles` |
 | Setup at SS, routed and extracted | met | met, +28.3 ps | r5 +41.4 ps, r4 +10.3 ps | sign-off `slack` |
-| Hold at FF, TT and SS, routed and extracted | met | -9.64 ps at FF on 2 of 35,126 endpoints (`scan_in[7]` to `u_progress.skip_mask[147]_reg/SI`, `scan_in[6]` to `u_reg_cdc.rsp_data[13]_reg/SI` at -3.09 ps), -4.48 ps at TT on the first, pending; SS +1.9 ps (ECO stage: 15 cells, route clean) | r5 -0.43 ps at FF on 1 endpoint; r4 +1.9 ps (308 ECO cells) | sign-off `slack` |
+| Hold at FF, TT and SS, routed and extracted | met | -9.64 ps at FF on 2 of 35,126 endpoints (`scan_in[7]` to `u_progress.skip_mask[147]_reg/SI`, `scan_in[6]` to `u_reg_cdc.rsp_data[13]_reg/SI` at -3.09 ps), -4.48 ps at TT on the first, pending; SS +1.9 ps (ECO stage: 15 cells, route clean) | r5 -0.43 ps at FF on 1 endpoint; r4 +1.9 ps (308 ECO cells); r7 (second ECO round) stopped, its route left 39 violations | sign-off `slack` |
 | Port skew, 5% of the period | 47.2 ps | met, 33.4 ps at SS | r5 37.8 ps; r4 49.3 ps (57 over) | sign-off `clocks` |
 | Clock-pin slew at TT | 60 ps | met, 45.9 ps | r5 48.1 ps | sign-off `clocks` |
 | Slew, capacitance, fan-out in both modes | clean | clean | clean in r5, r4 | sign-off `electrical` |
@@ -88,26 +94,39 @@ Open, each with its best figure, cause and the attempts made:
   `u_reg_cdc.rsp_data[13]_reg/SI`, both port paths into the first flop of a chain. The ECO stage repaired hold
   on the routed database's extraction, where `scan_in[7]`'s path had +10.4 ps (its port buffer's net 15.2 fF),
   and then routed every signal net again from its guides: that net came out at 8.3 fF, its wire delay fell from
-  25.9 to 9.5 ps, and its sharper slew raised the flop's hold time by 5.6 ps. The stage does not time or repair
-  again after its own route. The scan regrouping of commit dbc37fe made `u_progress.skip_mask[147]_reg` the
+  25.9 to 9.5 ps, and its sharper slew raised the flop's hold time by 5.6 ps. The scan regrouping of commit dbc37fe made `u_progress.skip_mask[147]_reg` the
   first flop of chain 7 (r5: `u_progress.map[145]_reg`). Fixes, not made: keep each chain's first flop, the one
-  nearest its port, in the regrouping; time the ECO stage's result again and repair what its route moved.
+  nearest its port, in the regrouping.
   Attempts: r5 (-0.43 ps at FF on `scan_in[10]`, the port's reference register chosen before routing; fixed
-  in 5135aca, trial e6), r6 (this); best: r4 +1.9 ps with 308 ECO cells (release 1.2, open on clocks).
+  in 5135aca, trial e6), r6 (this), r7 (a second ECO round on the first round's route: it found this path at
+  -9.4 ps at FF and repaired it with 9 buffers, but the route of its 24 changed nets into the kept wires held at
+  39 violations beside the new buffers at the west-edge ports and along the south edge, the same after the
+  wires of the nets in those violations were freed; trial e7 and `runs/r7_stopped`); best: r4 +1.9 ps with 308
+  ECO cells (release 1.2, open on clocks). Next: more room for the repair's nets (hold buffers away from the
+  die edge, or the region around the new cells routed again as a whole), or a repair that leaves the port
+  paths some 20 ps more margin before the first round's route.
 - Correlation (own record). Release 1.4: 11 of the 200 worst paths differ by more than 5% between global route
-  and extraction (0.940 to 1.058; mean ratio 1.0040, mean absolute error 1.95%): 8 short paths (238 to 282 ps)
-  into control registers of `u_ctrl`, which global route reads 5.2 to 5.8% slow, and 3 long ones (two lane code
-  registers and the output `bl_rsp_data[416]`) read 5.3 to 6.1% fast. Release 1.3's nine were short paths from
-  `axi_wready`, whose short nets global route reads high in capacitance (3.4 against 2.6 fF extracted, trial
-  t12, `runs/t1_trunk_trials/t12_correlation_path75.txt`). Two of r6's were read apart (`runs/r6_release/correlation_paths_166_11.txt`): on the `u_ctrl` path from
-  `preempt_req`, global route reads the input port's net at 15.9 fF against 13.3 fF extracted, 10 of the 14
-  ps; on the path to `bl_rsp_data[416]` it reads one internal net at 7.2 fF against 9.3 fF, 24.5 ps less delay
-  on that stage. The per-layer fit of run f01 gives capacitance per um and no term per net, so a port net read
-  high and an internal net read low both fall outside it; no new fit was made. Stage optimism is
-  within every margin. r5: 9, r4: 4, r2: 1, r1: 2, c1: 12.
-- Clock slew inside the tree at SS: the own measurement reads up to 106.4 ps at SS on a tree buffer's input
-  (`clock_always_on_tree_1_0/A`); the SDC sets no clock-path slew limit, the sign-off bar (60 ps at the
-  register clock pins at TT) is met, and the register clock pins at SS are not measured apart.
+  and extraction (0.940 to 1.058; mean ratio 1.0040): 8 short paths (238 to 282 ps) from the port `preempt_req`
+  into `u_ctrl`, which global route reads 13 to 15 ps slow, and 3 long ones (two lane code registers and the
+  output `bl_rsp_data[416]`) read 29 to 49 ps fast. All eleven were split net by net on r6's data, with the
+  extracted networks of each group of nets put in place of the estimate
+  (`runs/r6_release/correlation_analysis.rst`): two thirds of each short path's difference is the port net,
+  which global route reads at the block's average M5 coupling (13.58 against 11.00 fF) while it has few
+  neighbours; the long paths run through bundled nets with neighbours on both sides (0.20 to 0.26 fF/um
+  extracted, 73 to 84% coupling) and through two placement-buffer trees routed the long way. Long M5 nets
+  extract from 0.115 to 0.234 fF/um (5th to 95th percentile), so no per-layer value, which is all the fitted
+  set-up holds, removes both groups. Proposed, not made: a coupling term by track usage in the global-route
+  estimate (fitted on r6 alone it takes `preempt_req` to 11.33 fF; it would not remove the long group), to be
+  judged on the run after the fit. Stage optimism is within every margin. r5: 9, r4: 4, r2: 1, r1: 2, c1: 12.
+- Clock slew inside the tree at SS, against the 60 ps bar that the clock-pin check applies at TT: on r6's
+  extraction 13 inputs of upper tree cells read over 60 ps at SS (106.4 ps at `clock_always_on_tree_1_0/A`,
+  104 um from its driver; 60.5 ps at the first buffer of u_bank1's macro chain); every register clock pin is
+  under 50 ps. The SDC sets no clock-path limit, so the own measurement reports these only. Trials t15 and
+  t15c (`runs/t15_tree_repeaters`) put repeaters on tree nets longer than 50 um and 50 um segments in the macro
+  chains: tree inputs over 60 ps at SS on placement estimates fell from 19 to 1, but the branch means moved
+  apart (spread 26.7 to 36.4 ps), which endangers port skew (33.4 ps of 47.2 in r6), because the balancing
+  pads a branch only in whole delay cells of 25 to 27 ps; trials t16 and t17 (rounding the cell count) did not
+  close the spread. Not taken into the release; a finer delay step is what the balancing needs.
 - A finding of the directed bench (case `preempt_after_restore_error`): a preemption that follows a failed
   restore saves a tile with an all-zero map, and the save's status code replaces the restore's READ_ERR or
   FORMAT in STATUS, so software no longer sees the restore's error. The requirements do not decide this.
@@ -163,5 +182,6 @@ notes (`integration.rst`) and the flow set-up record (`flow_setup.rst`).
 
 `.ci/run` runs `make ci`: the tests beside the flow through placement with its floorplan check, then the
 measurements on the placed database beside the early sign-off. From a clean clone with an empty build folder and
-an empty HOME it took 15 min 35 s (`NUM_CORES=4 JOBS=4`, commit 1807650; 15 min 6 s on d265899). The flow to
+an empty HOME it took 17 min 5 s on commit 5f6ee59 beside run r7's detailed route (`NUM_CORES=4 JOBS=4`;
+15 min 35 s on 1807650 with the machine otherwise idle). The flow to
 GDS (about 2 hours on eight threads) and the whole sign-off run (about 22 minutes at -j 10) are left out of CI.
