@@ -463,10 +463,58 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # and sign-off read -9.64 ps at FF. The second round therefore times the
 # first round's route on its own extraction and routes only what it
 # changes.
+# ECO_KEEP_PORT_MARGIN (ps, off when unset or 0) keeps, in the route of
+# every net, the wires of the nets on hold paths from input ports whose
+# slack after the repair is under that margin at either corner, unless the
+# repair changed them: the route then cannot move the port paths that the
+# repair has just timed.
+set keep_margin 0
+if {[env_var_exists_and_non_empty ECO_KEEP_PORT_MARGIN]} {
+  set keep_margin $::env(ECO_KEEP_PORT_MARGIN)
+}
+set kept [dict create]
+if {$route_mode eq "all" && $keep_margin > 0} {
+  foreach corner {fast slow} {
+    set path_ends [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -slack_max $keep_margin \
+      -group_path_count 100000 -endpoint_path_count 1 -corner $corner]
+    # The port's net and the endpoint's net of each path (the points of a
+    # path end are not read: OpenSTA gave NULL points on this design)
+    foreach path_end $path_ends {
+      set objects [list [get_property $path_end startpoint] [get_property $path_end endpoint]]
+      foreach object $objects {
+        # A port's pin has no net in the timer: its net is the port's
+        set bterm [$block findBTerm [get_full_name $object]]
+        if {$bterm ne "NULL"} {
+          set net [$bterm getNet]
+        } else {
+          set sta_net [get_nets -quiet -of_objects $object]
+          if {![llength $sta_net] || $sta_net eq "NULL"} {
+            continue
+          }
+          # Database names escape the brackets of flattened names
+          set sta_name [get_full_name $sta_net]
+          set net [$block findNet $sta_name]
+          if {$net eq "NULL"} {
+            set net [$block findNet [string map {\[ \\\[ \] \\\]} $sta_name]]
+          }
+        }
+        if {$net eq "NULL"} {
+          error "eco_hold: no database net at [get_full_name $object], on a port path"
+        }
+        set name [$net getName]
+        if {![$net isSpecial] && ![dict exists $changed $name]} {
+          dict set kept $name $net
+        }
+      }
+    }
+  }
+  puts "ECO: wires of [dict size $kept] nets on port paths under $keep_margin ps of hold slack kept"
+}
+
 proc destroy_signal_wires {} {
   set count 0
   foreach net [$::block getNets] {
-    if {[$net isSpecial]} {
+    if {[$net isSpecial] || [dict exists $::kept [$net getName]]} {
       continue
     }
     set wire [$net getWire]
@@ -659,6 +707,7 @@ lappend summary_lines "" \
   "route_mode            $route_mode" \
   "route_result          $route_result" \
   "rerouted_nets         $rerouted" \
+  "kept_port_nets        [dict size $kept] (margin $keep_margin ps)" \
   "access_rounds         $access_rounds" \
   "violation_rounds      $violation_rounds" \
   "antenna_rounds        $antenna_rounds" \

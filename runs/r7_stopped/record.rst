@@ -36,7 +36,7 @@ How it ran:
   and the route run again: 116, 41, then the same 39 violations to the 64th iteration, the report identical to
   trial e7's (``runs/e7_eco_second_round/e7_route_violations.txt``). At 05:53 the second such route began.
 
-The run was stopped there: the script's next step, after a second route of the violation nets, is to route
+The run was stopped there, at 05:55: the script's next step, after a second route of the violation nets, is to route
 every signal net again (about 45 minutes, as in the first round), and the finishing steps, the sign-off
 command and the own measurements would have taken about an hour after that, beyond the time left in the
 session.
