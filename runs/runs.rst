@@ -59,6 +59,7 @@ t15c    493197d+     2       clock tree trial        -17.6     -54.6      +7.7  
 t16     493197d+     2       clock tree, stopped     n/a       n/a        n/a     n/a        n/a   12,141.5     t15_tree_repeaters
 t17     493197d+     2       clock tree trial        -20.6     -76.0      +4.4    n/a        n/a   12,141.5     t15_tree_repeaters
 r7      6ad7a82      2       ECO round 2, stopped    +28.4     0          +5.1    0          39    12,141.5     r7_stopped
+e8      1c3b12a      2       hold ECO trial, routed  +29.4     0          +2.2    n/a        0     12,141.5     e8_eco_keep_port_nets
 ======= ============ ======= ======================= ========= ========== ======= ========== ===== ============ ======================
 
 The trial runs were made on the working tree before the commit that set ``LANES``; their figures are kept because
@@ -151,3 +152,7 @@ Run r7 stopped in the ECO stage's second round (commit 6ad7a82, started at 49319
 stage); its slack is at SS on the extraction of the first round's route, its hold figure the second round's
 repair estimate (both corners), its DRC column the violations at which the route of the changed nets held, in
 both of its routes.
+
+Trial e8 is the ECO stage of commit 1c3b12a with ``ECO_KEEP_PORT_MARGIN=20`` on a copy of run r6's routed
+database; its slack and hold are from a probe of its output on its own extraction with the mode constraints read
+after it (hold at FF, both views), its DRC column the router's count at the end of the stage.

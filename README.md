@@ -102,9 +102,12 @@ Open, each with its best figure, cause and the attempts made:
   -9.4 ps at FF and repaired it with 9 buffers, but the route of its 24 changed nets into the kept wires held at
   39 violations beside the new buffers at the west-edge ports and along the south edge, the same after the
   wires of the nets in those violations were freed; trial e7 and `runs/r7_stopped`); best: r4 +1.9 ps with 308
-  ECO cells (release 1.2, open on clocks). Next: more room for the repair's nets (hold buffers away from the
-  die edge, or the region around the new cells routed again as a whole), or a repair that leaves the port
-  paths some 20 ps more margin before the first round's route.
+  ECO cells (release 1.2, open on clocks). Trial e8 (`runs/e8_eco_keep_port_nets`) keeps, in the ECO stage's
+  route of every net, the wires of the 875 nets on port paths under 20 ps of hold slack after the repair
+  (`ECO_KEEP_PORT_MARGIN=20`, commit 1c3b12a, off by default): on r6's routed database it routed clean, and on
+  its own extraction with the references chosen there hold reads +3.1 ps at FF (+2.2 ps with the test inputs
+  released), `scan_in[7]` +7.70 ps and `scan_in[6]` +6.38 ps, setup +29.4 ps at SS; the same probe reads r6's
+  final database within 0.21 ps of its sign-off. It has not been through a release run.
 - Correlation (own record). Release 1.4: 11 of the 200 worst paths differ by more than 5% between global route
   and extraction (0.940 to 1.058; mean ratio 1.0040): 8 short paths (238 to 282 ps) from the port `preempt_req`
   into `u_ctrl`, which global route reads 13 to 15 ps slow, and 3 long ones (two lane code registers and the
