@@ -319,8 +319,9 @@ wires of their nets were freed (``runs/e7_eco_second_round/record.rst``, ``runs/
 round is therefore off. ``ECO_KEEP_PORT_MARGIN`` (off unless set) instead keeps, in the first round's route of
 every net, the wires of the nets on port paths that the repair left under that hold slack; in trial e8
 (``runs/e8_eco_keep_port_nets/record.rst``, 20 ps, 875 nets kept) the route ended clean and the port paths kept
-their repaired slack (+7.70 ps for ``scan_in[7]`` at FF on the stage's own extraction). The next release run
-is to set it; until then the hold miss of r6 stands (README).
+their repaired slack (+7.70 ps for ``scan_in[7]`` at FF on the stage's own extraction). The flow sets it to
+20 ps (``FLOW_ECO_KEEP_PORT_MARGIN`` in ``flow/flow.mk``); no release run has used it yet, so the hold miss of
+r6 stands (README).
 
 The clock buffers are SLVT (BUFx16f and BUFx12f), as are the root gates and the gate copies; the delay cells
 are RVT. The figures of each run are in its record under ``runs/``. Run c1 built the first own tree; two of its

@@ -108,6 +108,7 @@ FLOW_ROUTE_SECTIONS = Corners and threshold voltages|Placement|Routing
 # ORFS copies to 5_route.odb) and its result replaces 5_route.odb, which
 # ORFS's finishing steps read
 FLOW_ECO_FILES = $(FLOW_STAMPS)/route \
+                 $(FLOW_STAMPS)/eco_settings \
                  $(FLOW_SCRIPTS)/eco_hold.tcl \
                  $(FLOW_SCRIPTS)/route_settings.tcl \
                  $(wildcard $(FLOW_TECH)/margins.tcl) $(FLOW_FITTED)
@@ -178,8 +179,15 @@ route: cts
 # again (runs/r7_stopped). With one round, 5_4_eco_1.odb is copied to
 # 5_4_eco.odb.
 FLOW_ECO_ROUNDS ?= 1
+# The first round keeps, in its route of every net, the wires of the nets on
+# port paths that its repair left under this hold slack (ps): trial e8 on
+# run r6's routed database kept 875 nets, routed clean and left scan_in[7]'s
+# path at +7.70 ps at FF, which r6's route of every net had taken to -9.64
+# ps (runs/e8_eco_keep_port_nets). 0 keeps none.
+FLOW_ECO_KEEP_PORT_MARGIN ?= 20
 FLOW_ECO_RUN = run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_hold.tcl ECO_MODE_SDC=$(FLOW_RESULTS)/1_2_yosys.sdc
 FLOW_ECO_ROUND_1 = $(FLOW_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_1 ECO_ROUTE=all ECO_TRIM=1 \
+                     ECO_KEEP_PORT_MARGIN=$(FLOW_ECO_KEEP_PORT_MARGIN) \
                      ECO_INPUT=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(FLOW_RESULTS)/5_4_eco_1.odb
 FLOW_ECO_ROUND_2 = $(FLOW_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco ECO_ROUTE=changed ECO_TRIM=0 \
                      ECO_INPUT=$(FLOW_RESULTS)/5_4_eco_1.odb ECO_OUTPUT=$(FLOW_RESULTS)/5_4_eco.odb
@@ -188,7 +196,10 @@ FLOW_ECO_LAST = $(if $(filter 2,$(FLOW_ECO_ROUNDS)),$(ORFS) $(FLOW_ECO_ROUND_2),
                   cp $(FLOW_RESULTS)/5_4_eco_1.sdc $(FLOW_RESULTS)/5_4_eco.sdc && \
                   cp $(FLOW_REPORTS)/5_4_eco_1_repair.txt $(FLOW_REPORTS)/5_4_eco_repair.txt)
 
+# The stage's settings from make's command line, written where its hash reads them
 eco: route
+	@mkdir -p $(FLOW_STAMPS)
+	@echo 'rounds $(FLOW_ECO_ROUNDS) keep_port_margin_ps $(FLOW_ECO_KEEP_PORT_MARGIN)' > $(FLOW_STAMPS)/eco_settings
 	$(call flow_stage,eco,$(FLOW_ECO_FILES),$(FLOW_ECO_SECTIONS),$(FLOW_ECO_ROUND_1) && $(FLOW_ECO_LAST),$(FLOW_RESULTS)/5_4_eco.odb)
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	$(call flow_stage_report,5_4_eco)

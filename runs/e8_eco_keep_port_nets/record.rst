@@ -36,6 +36,5 @@ sign-off does; on r6's final database the same probe gives -9.43 ps at FF for ``
 
 What it decided: keeping the port paths' wires removes the cause of r6's misses without the second round, and
 the route of every other net still ends clean. The finishing steps and the sign-off command had not been run on
-this result when this record was written (see below); the option stays off in the flow until a release run
-judges it (``ECO_KEEP_PORT_MARGIN`` in ``flow/scripts/eco_hold.tcl``), and the next release run is to set it in
-the flow's configuration.
+this result when this record was written (see below). The flow sets the option to 20 ps from the commit
+after this record (``FLOW_ECO_KEEP_PORT_MARGIN`` in ``flow/flow.mk``); no release run has used it yet.

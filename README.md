@@ -104,10 +104,11 @@ Open, each with its best figure, cause and the attempts made:
   wires of the nets in those violations were freed; trial e7 and `runs/r7_stopped`); best: r4 +1.9 ps with 308
   ECO cells (release 1.2, open on clocks). Trial e8 (`runs/e8_eco_keep_port_nets`) keeps, in the ECO stage's
   route of every net, the wires of the 875 nets on port paths under 20 ps of hold slack after the repair
-  (`ECO_KEEP_PORT_MARGIN=20`, commit 1c3b12a, off by default): on r6's routed database it routed clean, and on
+  (`ECO_KEEP_PORT_MARGIN=20`, commit 1c3b12a; the flow sets it since the commit after this trial's record,
+  `FLOW_ECO_KEEP_PORT_MARGIN = 20`): on r6's routed database it routed clean, and on
   its own extraction with the references chosen there hold reads +3.1 ps at FF (+2.2 ps with the test inputs
   released), `scan_in[7]` +7.70 ps and `scan_in[6]` +6.38 ps, setup +29.4 ps at SS; the same probe reads r6's
-  final database within 0.21 ps of its sign-off. It has not been through a release run.
+  final database within 0.21 ps of its sign-off. No release run has used it yet.
 - Correlation (own record). Release 1.4: 11 of the 200 worst paths differ by more than 5% between global route
   and extraction (0.940 to 1.058; mean ratio 1.0040): 8 short paths (238 to 282 ps) from the port `preempt_req`
   into `u_ctrl`, which global route reads 13 to 15 ps slow, and 3 long ones (two lane code registers and the
