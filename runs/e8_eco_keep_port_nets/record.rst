@@ -34,7 +34,13 @@ sign-off does; on r6's final database the same probe gives -9.43 ps at FF for ``
   ``scan_in[6]`` to ``u_reg_cdc.rsp_data[13]_reg/SI`` +6.38 ps (r6: -2.88). No endpoint is under zero at SS
   or FF in either view. TT was not probed.
 
+Finishing steps and sign-off: the ORFS finishing steps (fill, final report, GDS) ran on the output in the same
+flow variant (07:06 to 07:12), and then the sign-off command, ``signoff run signoff/tilemem.toml -D variant=e8
+-j 12`` with the configuration of commit 397e8b2 (``signoff_summary.txt``). Its slack check passes every
+timing item, 39 of 39, in both modes at every corner: hold +3.0 ps at FF, +9.9 ps at TT and +17.4 ps at SS
+(worst of each ``hold.rpt``). It fails only on the four pending rows of r6's hold misses, under which nothing
+fails any more (``remove the row``).
+
 What it decided: keeping the port paths' wires removes the cause of r6's misses without the second round, and
-the route of every other net still ends clean. The finishing steps and the sign-off command had not been run on
-this result when this record was written (see below). The flow sets the option to 20 ps from the commit
+the route of every other net still ends clean. The flow sets the option to 20 ps from the commit
 after this record (``FLOW_ECO_KEEP_PORT_MARGIN`` in ``flow/flow.mk``); no release run has used it yet.

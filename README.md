@@ -29,8 +29,13 @@ offset within 100 +/- 25 ps, 85.9 to 104.7 ps); the own correlation record fails
 After release 1.4, run r7 tried a second ECO round that times and repairs the first round's own route: it saw
 r6's miss (-9.4 ps at FF) and repaired it with 9 buffers, but its route of the 24 changed nets into the other
 nets' wires held at 39 violations, the same after their nets' wires were freed, and r7 was stopped before the
-finishing steps (`runs/r7_stopped/record.rst`). The round is off (`FLOW_ECO_ROUNDS = 1`), so the flow at the
-head of the repository builds what release 1.4 built.
+finishing steps (`runs/r7_stopped/record.rst`). The round is off (`FLOW_ECO_ROUNDS = 1`). Trial e8 instead keeps,
+in the ECO stage's route of every net, the wires of the nets on port paths under 20 ps of hold slack after the
+repair: on r6's routed database it routed clean, and the sign-off command on its finished result (fill and GDS
+in the same flow variant) passes every timing item in both modes, hold +3.0 ps at FF, +9.9 ps at TT and
++17.4 ps at SS; its slack check fails only on r6's four pending hold rows, under which nothing fails there
+(`runs/e8_eco_keep_port_nets/record.rst`). The flow sets this since commit 397e8b2; it is not a release, since
+no release run from a clean checkout has used it yet.
 
 ## Targets and results
 
@@ -45,7 +50,7 @@ sign-off at the release commit.
 | Save of the slowest compressed tile | 1,150 cycles | 1,103 cycles | same in all | bench, `slow_drain_cycles` |
 | Quad read latency | 5 cycles | 4 cycles | same in all | bench, `quad_read_cycles` |
 | Setup at SS, routed and extracted | met | met, +28.3 ps | r5 +41.4 ps, r4 +10.3 ps | sign-off `slack` |
-| Hold at FF, TT and SS, routed and extracted | met | -9.64 ps at FF on 2 of 35,126 endpoints (`scan_in[7]` to `u_progress.skip_mask[147]_reg/SI`, `scan_in[6]` to `u_reg_cdc.rsp_data[13]_reg/SI` at -3.09 ps), -4.48 ps at TT on the first, pending; SS +1.9 ps (ECO stage: 15 cells, route clean) | r5 -0.43 ps at FF on 1 endpoint; r4 +1.9 ps (308 ECO cells); r7 (second ECO round) stopped, its route left 39 violations | sign-off `slack` |
+| Hold at FF, TT and SS, routed and extracted | met | -9.64 ps at FF on 2 of 35,126 endpoints (`scan_in[7]` to `u_progress.skip_mask[147]_reg/SI`, `scan_in[6]` to `u_reg_cdc.rsp_data[13]_reg/SI` at -3.09 ps), -4.48 ps at TT on the first, pending; SS +1.9 ps (ECO stage: 15 cells, route clean) | r5 -0.43 ps at FF on 1 endpoint; r4 +1.9 ps (308 ECO cells); r7 (second ECO round) stopped, its route left 39 violations; trial e8 (port wires kept): met, +3.0 ps at FF, +9.9 ps at TT | sign-off `slack` |
 | Port skew, 5% of the period | 47.2 ps | met, 33.4 ps at SS | r5 37.8 ps; r4 49.3 ps (57 over) | sign-off `clocks` |
 | Clock-pin slew at TT | 60 ps | met, 45.9 ps | r5 48.1 ps | sign-off `clocks` |
 | Slew, capacitance, fan-out in both modes | clean | clean | clean in r5, r4 | sign-off `electrical` |
