@@ -39,7 +39,8 @@ flow variant (07:06 to 07:12), and then the sign-off command, ``signoff run sign
 -j 12`` with the configuration of commit 397e8b2 (``signoff_summary.txt``). Its slack check passes every
 timing item, 39 of 39, in both modes at every corner: hold +3.0 ps at FF, +9.9 ps at TT and +17.4 ps at SS
 (worst of each ``hold.rpt``). It fails only on the four pending rows of r6's hold misses, under which nothing
-fails any more (``remove the row``).
+fails any more (``remove the row``). The whole run (07:12 to 07:29) ends in SIGNOFF FAIL on that check alone:
+28 checks pass, among them clocks, electrical, rtl, drc, lvs, routing, equiv and gatesim.
 
 What it decided: keeping the port paths' wires removes the cause of r6's misses without the second round, and
 the route of every other net still ends clean. The flow sets the option to 20 ps from the commit

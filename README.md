@@ -33,8 +33,8 @@ finishing steps (`runs/r7_stopped/record.rst`). The round is off (`FLOW_ECO_ROUN
 in the ECO stage's route of every net, the wires of the nets on port paths under 20 ps of hold slack after the
 repair: on r6's routed database it routed clean, and the sign-off command on its finished result (fill and GDS
 in the same flow variant) passes every timing item in both modes, hold +3.0 ps at FF, +9.9 ps at TT and
-+17.4 ps at SS; its slack check fails only on r6's four pending hold rows, under which nothing fails there
-(`runs/e8_eco_keep_port_nets/record.rst`). The flow sets this since commit 397e8b2; it is not a release, since
++17.4 ps at SS; its slack check fails only on r6's four pending hold rows, under which nothing fails there,
+and every other check passes (SIGNOFF FAIL on those rows alone; `runs/e8_eco_keep_port_nets/record.rst`). The flow sets this since commit 397e8b2; it is not a release, since
 no release run from a clean checkout has used it yet.
 
 ## Targets and results
