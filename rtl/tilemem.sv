@@ -101,6 +101,7 @@ module tilemem #(
 
   logic rst_gpu;
   logic rst_reg;
+  logic rst_gpu_on_reg;
 
   tm_rst_sync u_rst_sync_gpu (
     .clk       (gpu_clk),
@@ -114,6 +115,14 @@ module tilemem #(
     .rst_n     (rst_reg_n),
     .test_mode (test_mode),
     .rst       (rst_reg)
+  );
+
+  // rst_gpu_n on reg_clk, for the register crossing's acknowledge
+  tm_rst_sync u_rst_sync_gpu_reg (
+    .clk       (reg_clk),
+    .rst_n     (rst_gpu_n),
+    .test_mode (test_mode),
+    .rst       (rst_gpu_on_reg)
   );
 
   // --------------------------------------------------------------------------
@@ -245,6 +254,7 @@ module tilemem #(
   tm_reg_cdc u_reg_cdc (
     .reg_clk        (reg_clk),
     .reg_rst        (rst_reg),
+    .reg_gpu_rst    (rst_gpu_on_reg),
     .req_valid      (regs_req_valid),
     .req_write      (regs_req_write),
     .req_addr       (regs_req_addr),

@@ -345,7 +345,9 @@ module tm_ctrl (
   end
 
   assign preempt_ack = ack_q & ~rst;
-  assign rd_hold = busy | preempt_req | ack_q;
+  // The skip mask clears at the end of the cycle after map_clear, so no read
+  // is accepted until then: it would copy skip bits of the failed restore.
+  assign rd_hold = busy | preempt_req | ack_q | map_clear;
 
   // --------------------------------------------------------------------------
   // Status

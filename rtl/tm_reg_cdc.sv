@@ -5,6 +5,7 @@
 module tm_reg_cdc (
   input  logic        reg_clk,
   input  logic        reg_rst,
+  input  logic        reg_gpu_rst,
   input  logic        req_valid,
   input  logic        req_write,
   input  logic [2:0]  req_addr,
@@ -26,7 +27,9 @@ module tm_reg_cdc (
   // is taken only under the synchronized flag.
 
   logic        req_flag;
+  logic        ack_rst;
   logic        ack_seen;
+  logic        ack_valid;
   logic        launch;
   logic        cross_write;
   logic [2:0]  cross_addr;
@@ -49,12 +52,18 @@ module tm_reg_cdc (
   // request already seen (about 10 gpu_clk cycles).
   assign launch = req_valid & ~req_flag & ~ack_seen;
 
+  // A gpu_clk reset undoes a command taken but not yet acknowledged here.
+  // reg_gpu_rst (rst_gpu_n synchronized to reg_clk, asserted at once) ignores
+  // and clears an acknowledge in flight, so the request stays up and the
+  // gpu_clk side takes it again after the reset.
+  assign ack_valid = ack_seen & ~reg_gpu_rst;
+
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
       req_flag <= 1'b0;
     end else if (launch) begin
       req_flag <= 1'b1;
-    end else if (ack_seen) begin
+    end else if (ack_valid) begin
       req_flag <= 1'b0;
     end
   end
@@ -68,14 +77,16 @@ module tm_reg_cdc (
     end
   end
 
+  assign ack_rst = reg_rst | reg_gpu_rst;
+
   tm_sync u_ack_sync (
     .clk (reg_clk),
-    .rst (reg_rst),
+    .rst (ack_rst),
     .d   (ack_flag),
     .q   (ack_seen)
   );
 
-  assign req_done = req_flag & ack_seen;
+  assign req_done = req_flag & ack_valid;
   assign rsp_data = cross_rdata;
 
   // --------------------------------------------------------------------------
