@@ -9,7 +9,7 @@ JOBS     ?= 8
 
 include flow/flow.mk
 
-.PHONY: scan-flush all test test-model test-bench test-lanes fourstate test-route-check test-output-arcs cases check-cases model tech early ci signoff help
+.PHONY: scan-flush all test test-model test-bench test-lanes fourstate test-route-check test-output-arcs test-correlation cases check-cases model tech early ci signoff help
 
 all: place
 
@@ -132,7 +132,12 @@ test-route-check:
 test-output-arcs:
 	$(PYTHON) tests/handoff/output_arcs_test.py
 
-test: test-model check-cases test-bench test-lanes fourstate test-route-check test-output-arcs
+# The correlation record's verdicts on stage files written by the test: one
+# set within every margin, and one optimistic at a single placement endpoint
+test-correlation:
+	$(PYTHON) tests/correlation/correlation_test.py
+
+test: test-model check-cases test-bench test-lanes fourstate test-route-check test-output-arcs test-correlation
 
 # ----------------------------------------------------------------------------
 # Scan
