@@ -155,9 +155,11 @@ preempt_ack     out   1      Tile saved
 
 A fragment arrives as a read request. ``bl_rd_ready`` is a registered output. It is 1 in cycle t+1 only if
 all of the following held in cycle t: ``bl_rd_valid`` was 1, the quad matched no fragment in flight, a
-scoreboard entry was free, a response slot was free counting reads still in the pipeline, no operation or
-preemption hold was on, and ``bl_rd_ready`` was 0. A request is therefore accepted at most every second
-cycle, which is the blend unit's rate. A fragment is in flight from its acceptance until the bank write of
+scoreboard entry was free, a response slot was free counting reads still in the pipeline, no read hold was
+on, and ``bl_rd_ready`` was 0. The read hold is on while an operation runs (STATUS.busy), while
+``preempt_req`` or ``preempt_ack`` is 1, and in the cycle after a restore that ended with an error, while the
+progress map and skip mask are cleared. ``bl_rd_ready`` is therefore 0 in the cycle after ``preempt_req`` is
+first 1. A request is accepted at most every second cycle, which is the blend unit's rate. A fragment is in flight from its acceptance until the bank write of
 its retire is issued.
 
 A request for a quad that has a fragment in flight waits until that fragment's write has been issued. The
@@ -168,8 +170,8 @@ read then returns the written data.
 
 The response to a request accepted in cycle t is valid from cycle t+4 while ``bl_rsp_ready`` has been high,
 and never later than cycle t+5 (a bank conflict with a write). Responses come in acceptance order. When
-``bl_rsp_ready`` is held low, responses wait in the block's buffer and none is lost; acceptance stops when
-the buffer is full.
+``bl_rsp_ready`` is held low, responses wait in the block's buffer and none is lost. The buffer holds three
+responses, and a read is accepted only while fewer than three accepted reads await their response transfer.
 
 3.3 Writes
 ----------
@@ -179,8 +181,9 @@ was killed. Pixel k is written to the tile when ``bl_wr_mask[k]`` is 1 and the p
 the fragment's scoreboard entry at acceptance, is 0. A write for a quad with no fragment in flight is a
 protocol error whose outcome is not defined. The write of a fragment may be presented from the cycle after
 its read request was accepted, before or after its read response. The skip copy is written in the cycle
-after the acceptance, and the write's scoreboard lookup comes no earlier than the cycle after that. ``bl_wr_ready`` may be 0 for a cycle while the write pipeline is
-occupied.
+after the acceptance, and the write's scoreboard lookup comes no earlier than the cycle after that.
+``bl_wr_ready`` is a registered output, so a write is taken at the earliest in the cycle after it is
+presented, and two cycles after it if the render branch had stopped (block specification, section 4.2).
 
 3.4 Primitives, progress map and skip mask
 ------------------------------------------
@@ -286,7 +289,8 @@ that is not listed is ignored, and a read returns 0.
 ====== ================= ====== ===============================================================
 Addr   Name              Access Content
 ====== ================= ====== ===============================================================
-0      CTRL              W      Bit 0 starts a save, bit 1 starts a restore. Reads 0.
+0      CTRL              W      Bit 0 starts a save, bit 1 starts a restore. Bits [31:2] are ignored.
+                                Reads 0.
 1      STATUS            R      Bit 0 busy, bit 1 done, bits [7:4] error code, bits [10:8] phase
 2      SAVE_BASE_LO      RW     Save base bits [31:4] in bits [31:4]; bits [3:0] read 0
 3      SAVE_BASE_HI      RW     Save base bits [39:32] in bits [7:0]; bits [31:8] read 0
@@ -477,8 +481,9 @@ Read request held when preempt_ack rises         Not accepted: ``bl_rd_ready`` s
                                                  preempt_req falls. The core withdraws it at the
                                                  latest in the cycle in which it drops preempt_req,
                                                  and presents it again to be matched afresh
-Retire presented in the cycle after its read's   Taken no earlier than the next cycle, when the
-acceptance                                       skip copy is in the entry
+Retire presented in the cycle after its read's   ``bl_wr_ready`` is 0 in that cycle, so the retire is
+acceptance                                       accepted no earlier than the next cycle, when the
+                                                 skip copy is in the entry
 SAVE_BASE written after the CTRL restore         Not allowed (section 4.4). A preemption during the
                                                  restore saves the restored tile at the save base in
                                                  effect, the previous context's; a SAVE_BASE write
@@ -518,7 +523,7 @@ and what it does alone are given below.
 Reset      Minimum length    What it does
 ========== ================= ===================================================================
 rst_gpu_n  16 gpu_clk cycles Returns every gpu_clk unit to idle: no fragment in flight, operation
-                             stopped, base working copies invalid, STATUS cleared. The tile content,
+                             stopped, base working copies invalid, STATUS and SAVE_SIZE cleared. The tile content,
                              progress map and skip mask are not defined afterwards. It is also the
                              reset of the AXI4 port: the interconnect's ARESETn for this port must be
                              asserted with it, so no burst or response outlives it.
@@ -614,7 +619,7 @@ which requests meet as ``cover`` properties, and a cover that is never reached f
 -----------------------------
 
 Both models leave out data values, AXI beats and bursts, compression, write, read and format errors (with the
-map clear that ends such a restore), resets, clock gates and the branch enables on the ready outputs, status
+map clear that ends such a restore and the read hold in its cycle), resets, clock gates and the branch enables on the ready outputs, status
 reads, SAVE_SIZE, BAD_CMD, and the cycles of the register crossing (a register write is one message, taken
 and then acknowledged). Quads, pixels, entries and response slots are cut from 256, 4, 64 and 3 to the sizes
 of section 9.1.

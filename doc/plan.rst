@@ -159,17 +159,20 @@ after the last requester stops, because a bank request needs three more bank clo
 ----------
 
 ``rst_gpu_n`` and ``rst_reg_n`` are asserted asynchronously and released through a two-stage reset
-synchronizer (``tm_rst_sync``) in their own domain. All other flops use a synchronous reset, so every functional
+synchronizer (``tm_rst_sync``) in their own domain. A third synchronizer releases ``rst_gpu_n`` on ``reg_clk``
+for the register crossing (section 4.5). All other flops use a synchronous reset, so every functional
 flop has a scan equivalent (the ASAP7 scan flops have no reset pin). Every clock gate is forced open while its
 domain's synchronized reset is asserted, so gated flops see the edges their synchronous reset needs. In test
 mode the synchronizer output follows the reset port.
 
-The minimum reset length is derived as follows. In the ``gpu_clk`` domain: two cycles for the synchronizer to
-assert, one for the clock-gate latch to open, and the deepest reset chain, in which a reset flop's output resets
-a further register (the response buffer's valid bits behind the pipeline, at most four cycles); doubled for
-margin, 16 cycles. In the ``reg_clk`` domain: two cycles for the synchronizer, one for the register port, and the
-return of the crossing handshake (two ``reg_clk`` cycles of synchronizer); doubled, 8 cycles. What each reset
-alone does is stated in the interface specification, section 8.
+The minimum reset length is derived as follows. The synchronizers assert at once, so the ports of interface
+section 8 are 0 from the assertion. In the ``gpu_clk`` domain the reset needs one cycle for the clock-gate
+latch to open and the deepest reset chain, in which a reset flop's output resets a further register (the
+response buffer's valid bits behind the pipeline, at most four cycles). That is five cycles, and the minimum
+is set at 16 for margin. In the ``reg_clk`` domain it needs one cycle for the register port and two for the
+acknowledge synchronizer of the crossing, and it must outlast the ``gpu_clk`` side finishing a request already
+seen (about 10 ``gpu_clk`` cycles, under three ``reg_clk`` cycles). The minimum is set at 8 cycles. What each
+reset alone does is stated in the interface specification, section 8.
 
 4.4 Modes
 ---------
@@ -189,6 +192,11 @@ four-phase request/acknowledge handshake of ``tm_reg_cdc``. The data word is hel
 request is up, so it is qualified by a synchronized flag. Each crossing path has a ``set_max_delay
 -ignore_clock_latency`` of one ``gpu_clk`` period and a ``set_false_path -hold``; the reset inputs are bounded
 the same way.
+
+A ``gpu_clk`` reset undoes a command that the ``gpu_clk`` side has taken but whose acknowledge the ``reg_clk``
+side has not yet seen. While the ``reg_clk`` copy of ``rst_gpu_n`` is asserted, the crossing ignores the
+acknowledge and clears its synchronizer, so the request stays up and is taken again after the reset. The copy
+asserts at once, so no acknowledge reaches ``reg_ack`` after ``rst_gpu_n`` is asserted.
 
 5. Floorplan
 ============
@@ -799,7 +807,23 @@ them and the repair at global route the rest. By the pins that their chains driv
 10. RTL freeze
 ==============
 
-The RTL is frozen at commit c71d059 (rtl/ has not changed since). The first full pass through routing (run f01)
-called for no RTL change: its misses are in the clock tree and hold repair (section 6.1 and the README's open
-items), not in logic depth or function. From here on the die outline of section 5.1 is used unchanged, and a
-change to the RTL is made only as an ECO, with its patch and its own sign-off configuration.
+The RTL was frozen at commit c71d059. The first full pass through routing (run f01) called for no RTL change:
+its misses are in the clock tree and hold repair (section 6.1 and the README's open items), not in logic depth
+or function. From there on the die outline of section 5.1 is used unchanged.
+
+Commit acc2521 repairs two faults that lost data, and the block was laid out again by a full run from that
+commit rather than by an ECO on the final database, so that ``make`` rebuilds the released layout from rtl/
+as it stands. The repairs are listed below.
+
+================== ==================================================================================
+Unit               Repair
+================== ==================================================================================
+tm_ctrl            ``rd_hold`` also holds in the cycle of ``map_clear``, so a read accepted after a
+                   restore that ended with an error copies skip bits of the cleared mask
+tm_reg_cdc         The acknowledge of a command taken just before ``rst_gpu_n`` is ignored while the
+                   ``reg_clk`` copy of ``rst_gpu_n`` is asserted, so the access is performed again
+                   after the reset (section 4.5)
+tilemem            A third ``tm_rst_sync`` gives that copy
+================== ==================================================================================
+
+The cell counts of section 9.1 are those of commit c71d059; the repairs add two flops and a few gates.

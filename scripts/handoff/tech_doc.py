@@ -139,20 +139,21 @@ def margins_part(tech, record):
     margins = tcl_array(tech / "margins.tcl", "setup_margin")
     measured = {}
     text_in = Path(record).read_text()
-    for stage, optimism, margin, verdict in re.findall(
-            r"^(\d_\w+)\s+\S+\s+\S+\s+(\S+)\s+(\d+)\s+\S+\s+\S+\s+\S+\s+(\w+)$", text_in, re.M):
-        measured[stage.split("_", 1)[1].replace("1_", "")] = (optimism, verdict)
+    for stage, margin, worst, compared, over, verdict in re.findall(
+            r"^(\d_\w+)\s+\S+\s+\S+\s+\S+\s+(\d+)\s+(\S+)\s+\S+\s+(\d+)\s+(\d+)\s+(\w+)$", text_in, re.M):
+        measured[stage.split("_", 1)[1].replace("1_", "")] = (worst, f"{over} of {compared}", verdict)
     line = re.search(r"^margins from this record.*$", text_in, re.M)
     fitted = dict(re.findall(r"(\w+) (\d+) ps", line.group(0))) if line else {}
     rows = []
     for stage in ("floorplan", "place", "cts", "grt"):
-        optimism, verdict = measured.get(stage, ("not measured", "-"))
-        rows.append([stage, margins.get(stage, "-"), optimism, verdict, fitted.get(stage, "-")])
-    text = ("The setup margin of each stage in the installed set-up is given below in ps, with the optimism "
-            f"that the correlation record ({Path(record).parent.name}) measured against routed timing and the "
-            "margin that the record derives from it, which is not installed. The floorplan stage has no timing "
-            "of its own in the record.\n\n")
-    return text + table(rows, ["Stage", "Margin", "Optimism", "Verdict", "From the record"])
+        worst, over, verdict = measured.get(stage, ("not measured", "-", "-"))
+        rows.append([stage, margins.get(stage, "-"), worst, over, verdict, fitted.get(stage, "-")])
+    text = ("The setup margin of each stage in the installed set-up is given below in ps, with the largest "
+            "optimism against routed timing at the 200 worst routed endpoints that the correlation record "
+            f"({Path(record).parent.name}) measured, the endpoints over the margin among those compared, and "
+            "the margin that the record derives from it, which is not installed. The floorplan stage has no "
+            "timing of its own in the record.\n\n")
+    return text + table(rows, ["Stage", "Margin", "Worst endpoint", "Over", "Verdict", "From the record"])
 
 
 def main():
