@@ -185,9 +185,10 @@ most at SS for every branch; run r6 meets it on every branch, 297.1 ps at most (
 
 Each gated branch stops when it has no work: render when no blend transfer is pending, save and restore
 outside those operations, bank when no requester needs the banks for three cycles, and control except for its
-wake logic. A valid on a port of a stopped branch opens its gate before that port's ready rises, so no
-transfer is lost, but the ready rises one cycle later than on a running branch: two cycles after the valid
-instead of one.
+wake logic. A valid on a blend port while the render branch is stopped opens its gate before that port's
+ready rises, so no transfer is lost, but the ready rises one cycle later than on a running branch: two cycles
+after the valid instead of one. The save and restore branches are started by their operation, so the AXI4
+ready outputs never wait for a gate to open.
 
 .. include:: integration_figures.rst
    :start-after: .. begin gating

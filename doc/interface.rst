@@ -218,12 +218,12 @@ on, and the drain ends when no fragment is in flight and the read pipeline, the 
 pipeline and the bank write registers are empty. The tile is then frozen until the operation ends. One
 operation runs at a time.
 
-A save writes the image of section 6 at SAVE_BASE: the map (beats 1 to 8) as one burst, then the blocks in
+A save writes the image of section 6 at SAVE_BASE: the map (beats 1 to 8) as one burst, or one burst per 4 KB
+piece, then the blocks in
 order, each as one burst or as one burst per 4 KB piece, then the directory (beat 0) last. No burst crosses a
 4 KB boundary. The write address of a block is issued once its length is known; the write data of a burst
-is never presented before its address is presented. A write error (SLVERR or DECERR in a B response) ends nothing early: every
-burst that was started completes and every B response is taken, and the first error is then reported in
-STATUS. SAVE_SIZE is updated only by a save without error.
+is never presented before its address is presented. A write error (SLVERR or DECERR in a B response) ends nothing early: the whole
+image is written, every B response is taken, and the first error is then reported in STATUS. SAVE_SIZE is updated only by a save without error.
 
 A restore reads the directory at RESTORE_BASE, checks it, then reads beats 1 to N-1 in bursts that do not
 cross a 4 KB boundary. A read address is issued only for space reserved in the block's read staging, so
@@ -325,13 +325,40 @@ The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
 and the block drops ``reg_ack``. A write of SAVE_BASE_HI or RESTORE_BASE_HI sends both halves of the base to
 the ``gpu_clk`` domain, and a write of CTRL sends the command; a read of STATUS or SAVE_SIZE fetches the value
 from the ``gpu_clk`` domain. For these accesses ``reg_ack`` rises only after the ``gpu_clk`` side has taken
-the write or given the value, a few ``gpu_clk`` and ``reg_clk`` cycles later. All other accesses are
-acknowledged within two ``reg_clk`` cycles.
+the write or given the value, within the bound given below. All other accesses are acknowledged within two
+``reg_clk`` cycles.
 
 The ``gpu_clk`` domain keeps a working copy of each base with a valid bit, set by a write of the HI word
 and cleared only by ``rst_gpu_n``. A save or restore uses the working copy, so it never sees half a base. A
 base write that arrives while an operation runs is held and applied when the operation ends, before any
 waiting preemption save starts.
+
+The largest number of cycles that the block takes for each of the following is given below, at the block's
+clocks (``gpu_clk`` 943 ps, ``reg_clk`` 4 ns, asynchronous). Cycle counts are of ``gpu_clk`` unless stated.
+
+=============================================== ==============================================================
+Event                                           Largest time
+=============================================== ==============================================================
+``reg_ack`` of a crossing access                6 ``reg_clk`` cycles after ``reg_req`` rises, 7 where a
+                                                synchronizer resolves late
+End of a drain after the issue of the last      2 cycles: the drain's last cycle is the second after it
+bank write of a retire
+First AW of a save after the end of its drain   8 cycles after the drain's last cycle
+First AR of a restore after the end of its      4 cycles after the drain's last cycle
+drain
+End of a restore after its last R beat          9 cycles where decoding keeps up with the R beats, at most
+                                                16 x ceil(64 / LANES) + 9 cycles (521 at LANES = 2) for an
+                                                image whose 16 blocks have W = 0
+Last AR after an R beat with an error response  No AR is presented later than the cycle after that beat
+STATUS after an operation starts                Busy and phase change 1 cycle after ``preempt_req`` is first
+                                                1 (2 if the control branch had stopped), and 1 cycle after a
+                                                CTRL command is taken
+STATUS after an operation ends                  Done, error and phase change 3 cycles after the last B
+                                                response of a save, and 1 cycle after the end of a restore
+``bl_rd_ready`` after a request is presented    2 cycles if the render branch had stopped, 1 if it ran
+=============================================== ==============================================================
+
+A STATUS read whose ``reg_req`` rises after a change of STATUS returns the changed value.
 
 6. Save format
 ==============
@@ -421,10 +448,14 @@ the map
 Marker accepted with resumed fragments in        Their skip copies still drop their pixels
 flight
 preempt_req while idle or rendering              Drain, save, acknowledge
-preempt_req during a CTRL save                   Joins it: one save; acknowledge after its last B
-                                                 response
+preempt_req during a CTRL save                   Joins it: one save. The save ends two cycles after
+                                                 its last B response; a preempt_req first seen by
+                                                 then joins it and preempt_ack rises in the cycle
+                                                 after the end. A later one starts a new drain
 preempt_req during a restore                     Waits for the restore (map load included), applies
-                                                 held base writes, then drains and saves
+                                                 held base writes, then drains and saves.
+                                                 STATUS.busy stays 1, and done 0, from the restore
+                                                 into the drain and the save
 preempt_req during a restore that ends in        The map and skip mask are cleared, held base writes
 READ_ERR or FORMAT                               are applied, then the block drains and saves the
                                                  tile, whose content is not defined, with a clear map.
@@ -442,7 +473,8 @@ preempt_req dropped before preempt_ack           Not allowed (section 4.2). The 
                                                  a save by CTRL would: the image is written, STATUS
                                                  gives the save's code, SAVE_SIZE is updated, and
                                                  preempt_ack stays 0 (case preempt_dropped)
-CTRL restore with no valid restore base          Refused with error NO_BASE, and no AXI read is issued
+CTRL restore with no valid restore base          Refused with error NO_BASE: nothing starts, no AXI
+                                                 read is issued, and STATUS.done is unchanged
 CTRL write while an operation runs               Dropped; error BUSY, which the operation's own
                                                  code replaces when the operation ends; the
                                                  operation goes on
