@@ -2910,6 +2910,211 @@ module tilemem_tb;
       wait_render_idle(3000, "tile after gpu reset");
       preempt_save(new_base, 0, "save after gpu reset");
     end
+    reset_gpu_crossing_sweep();
+  endtask
+
+  // rst_gpu_n asserted alone, at its minimum length, with no traffic
+  task automatic pulse_gpu_reset();
+    rst_gpu_n      = 1'b0;
+    preempt_req    = 1'b0;
+    flush_render();
+    restore_armed  = 1'b0;
+    snap_armed     = 1'b0;
+    save_window    = 1'b0;
+    restore_window = 1'b0;
+    for (int q = 0; q < 256; q++) begin
+      shadow_known[q] = 4'h0;
+    end
+    shadow_state_known = 1'b0;
+    step(GPU_RESET_CYCLES);
+    rst_gpu_n = 1'b1;
+  endtask
+
+  // A reset asserted at a rising reg_clk edge would meet the acknowledge in
+  // the same instant, so the sweep keeps 50 ps away from those edges
+  function automatic logic near_reg_edge();
+    realtime since;
+
+    since = $realtime - reg_phase_ns;
+    since = since - REG_PERIOD_NS * $floor(since / REG_PERIOD_NS);
+    return since < 0.05 || since > REG_PERIOD_NS - 0.05;
+  endfunction
+
+  // One crossing access of the given kind: 0 SAVE_BASE_HI write (after the
+  // full old base and the new LO), 1 CTRL save (with a valid save base),
+  // 2 STATUS read (with BAD_CMD in STATUS). With offset 0 or more, rst_gpu_n
+  // is asserted that many gpu_clk cycles after reg_req rises. The access is
+  // then checked: one not yet acknowledged when the reset is asserted is
+  // performed again after it, and one acknowledged before it was undone by it.
+  task automatic crossing_under_gpu_reset(input int kind, input int offset, input logic [39:0] base_old,
+                                          input logic [39:0] base_new, output int span, output logic acked);
+    logic [31:0] status_before;
+    logic [31:0] status;
+    logic [31:0] data;
+    logic        completed;
+    logic        access_done;
+    longint      request_cycle;
+    string       label;
+
+    label = (kind == 0) ? "SAVE_BASE_HI write" : ((kind == 1) ? "CTRL save" : "STATUS read");
+    label = (offset < 0) ? {label, " without reset"} :
+            $sformatf("%s, rst_gpu_n %0d cycles after reg_req", label, offset);
+    status_before = '0;
+    case (kind)
+      0: begin
+        set_save_base(base_old);
+        reg_write(REG_SAVE_LO, base_new[31:0]);
+      end
+      1: begin
+        set_save_base(base_old);
+      end
+      default: begin
+        reg_write(REG_CTRL, 32'h3);
+        reg_read(REG_STATUS, status_before);
+        if (status_code(status_before) != CODE_BAD_CMD) begin
+          fail($sformatf("%s: STATUS %h before the read, expected BAD_CMD", label, status_before));
+        end
+      end
+    endcase
+
+    u_axi.clear_logs();
+    acked         = 1'b0;
+    access_done   = 1'b0;
+    span          = 0;
+    request_cycle = 0;
+    fork
+      begin
+        case (kind)
+          0:       reg_access(1'b1, REG_SAVE_HI, {24'h0, base_new[39:32]}, data, completed);
+          1:       reg_access(1'b1, REG_CTRL, 32'h1, data, completed);
+          default: reg_access(1'b0, REG_STATUS, 32'h0, data, completed);
+        endcase
+        access_done = 1'b1;
+      end
+      begin
+        @(posedge reg_req);
+        request_cycle = cycle;
+        if (offset >= 0) begin
+          if (offset > 0) begin
+            step(offset);
+          end
+          if (near_reg_edge()) begin
+            #(0.1);
+          end
+          acked = reg_ack;
+          pulse_gpu_reset();
+          u_axi.clear_logs();
+        end
+      end
+      begin
+        @(posedge reg_req);
+        wait (reg_ack || access_done);
+        span = int'(cycle - request_cycle);
+      end
+    join
+    if (!completed) begin
+      fail($sformatf("%s: the access did not complete", label));
+      return;
+    end
+
+    // outcome
+    case (kind)
+      0: begin
+        u_axi.clear_logs();
+        reg_write(REG_CTRL, 32'h1);
+        wait_status_done(status, 8'b0000_0110, label);
+        if (offset >= 0 && acked) begin
+          if (status_code(status) != CODE_NO_BASE || u_axi.aw_log.size() != 0) begin
+            fail($sformatf("%s, acknowledged before the reset: save code %0d with %0d bursts, expected NO_BASE and none",
+                           label, status_code(status), u_axi.aw_log.size()));
+          end
+        end else if (status_code(status) != CODE_NONE || u_axi.aw_log.size() == 0) begin
+          fail($sformatf("%s: save code %0d with %0d bursts, expected code 0 at base %h",
+                         label, status_code(status), u_axi.aw_log.size(), base_new));
+        end else if (u_axi.aw_log[0].addr != base_new + 40'h10 ||
+                     u_axi.w_log[u_axi.w_log.size() - 1] != base_new[39:4]) begin
+          fail($sformatf("%s: save with its map at %h and directory at %h, expected base %h", label,
+                         u_axi.aw_log[0].addr, {u_axi.w_log[u_axi.w_log.size() - 1], 4'h0}, base_new));
+        end
+      end
+      1: begin
+        if (offset < 0) begin
+          wait_status_done(status, 8'b0000_0110, label);
+          if (status_code(status) != CODE_NONE) begin
+            fail($sformatf("%s: STATUS %h, expected done with code 0", label, status));
+          end
+          return;
+        end
+        step(64);
+        reg_read(REG_STATUS, status);
+        if (acked && status != 32'h0) begin
+          fail($sformatf("%s, acknowledged before the reset: STATUS %h, expected cleared", label, status));
+        end else if (!acked && status != {21'h0, 3'(PHASE_IDLE), 4'(CODE_NO_BASE), 2'b00, 2'b10}) begin
+          fail($sformatf("%s: STATUS %h, expected done with NO_BASE from the save performed after the reset",
+                         label, status));
+        end
+        if (u_axi.aw_log.size() != 0) begin
+          fail($sformatf("%s: %0d write bursts after the reset, which left no valid base", label,
+                         u_axi.aw_log.size()));
+        end
+      end
+      default: begin
+        if (offset >= 0 && !acked && data != 32'h0) begin
+          fail($sformatf("%s: read %h, expected 0, the STATUS after the reset", label, data));
+        end else if ((offset < 0 || acked) && data != status_before) begin
+          fail($sformatf("%s: read %h, expected %h from before the reset", label, data, status_before));
+        end
+      end
+    endcase
+  endtask
+
+  // rst_gpu_n at its minimum length in each gpu_clk cycle of a crossing, from
+  // reg_req rising until two offsets find reg_ack already high, for each kind
+  // of access
+  task automatic reset_gpu_crossing_sweep();
+    logic [39:0] base_old;
+    logic [39:0] base_new;
+    logic        acked;
+    int          span;
+    int          longest;
+    int          again;
+    int          done_before;
+
+    base_old = 40'hA1_0000_4000;
+    /* verilator unroll_disable */
+    for (int kind = 0; kind < 3; kind++) begin
+      // a flat tile keeps each save short
+      queue_full_tile(1, 1, 3);
+      wait_render_idle(3000, "crossing sweep, tile");
+
+      longest = 0;
+      /* verilator unroll_disable */
+      for (int trial = 0; trial < 3; trial++) begin
+        crossing_under_gpu_reset(kind, -1, base_old, 40'hB0_0000_0000, span, acked);
+        if (span > longest) begin
+          longest = span;
+        end
+      end
+
+      again       = 0;
+      done_before = 0;
+      /* verilator unroll_disable */
+      for (int offset = 0; offset < 60 && done_before < 2; offset++) begin
+        base_new = 40'hB0_0000_0000 + 40'(offset) * 40'h1_0010_0000 + 40'(kind) * 40'h0_0001_0000;
+        crossing_under_gpu_reset(kind, offset, base_old, base_new, span, acked);
+        if (acked) begin
+          done_before++;
+        end else begin
+          again++;
+        end
+      end
+      note($sformatf("crossing kind %0d: up to %0d gpu_clk cycles from reg_req to reg_ack; rst_gpu_n at %0d offsets before reg_ack and %0d after",
+                     kind, longest, again, done_before));
+      if (done_before < 2 || again < longest - 2) begin
+        fail($sformatf("crossing kind %0d: the sweep did not cover the crossing (%0d offsets before reg_ack, %0d after)",
+                       kind, again, done_before));
+      end
+    end
   endtask
 
   // rst_reg_n alone at its minimum length in each cycle of a crossing
@@ -4215,6 +4420,118 @@ module tilemem_tb;
     end
   endtask
 
+  // A read request held on the port through a restore whose map beats are
+  // all ones and which ends in FORMAT (plane width 12 in block 7's header) or
+  // READ_ERR (SLVERR on that header beat). The error clears the skip mask, so
+  // the read, accepted as soon as the restore has ended, copies no skip bit
+  // and its retire with mask 1111 writes all four pixels.
+  localparam int  HELD_QUAD = 200;
+
+  task automatic directed_read_after_failed_restore();
+    logic [39:0]   save_base;
+    logic [39:0]   restore_base;
+    logic [35:0]   header_address;
+    logic [511:0]  data;
+    logic [1023:0] expected_map;
+    logic [1023:0] saved;
+    longint        present_cycle;
+    longint        end_cycle;
+    int            header_beat;
+    int            code;
+    int            accepts;
+    int            waited;
+    string         label;
+
+    save_base = 40'h62_0000_0000;
+    set_save_base(save_base);
+    /* verilator unroll_disable */
+    for (int trial = 0; trial < 2; trial++) begin
+      label        = (trial == 0) ? "read after a FORMAT restore" : "read after a READ_ERR restore";
+      code         = (trial == 0) ? CODE_FORMAT : CODE_READ_ERR;
+      restore_base = 40'h62_0100_0000 + 40'(trial) * 40'h0_0100_0000;
+      load_case("mixed");
+      load_memory_from_case(restore_base);
+      load_memory_map(restore_base, '1);
+      header_beat = 9;
+      /* verilator unroll_disable */
+      for (int b = 0; b < 7; b++) begin
+        header_beat += int'(case_image[0][7 * b +: 7]);
+      end
+      header_address = restore_base[39:4] + 36'(header_beat);
+      if (trial == 0) begin
+        u_axi.mem[header_address][3:0] = 4'd12;
+      end else begin
+        u_axi.rerror_beat = header_beat;
+        u_axi.rerror_resp = 2'b10;
+      end
+      set_restore_base(restore_base);
+
+      // The read can only be accepted after the error has cleared the map and
+      // skip mask, and the tile is not defined after it
+      for (int q = 0; q < 256; q++) begin
+        shadow_known[q] = 4'h0;
+      end
+      shadow_map         = '0;
+      shadow_skip        = '0;
+      shadow_state_known = 1'b1;
+
+      // presented in the cycle after the CTRL write is acknowledged, retire held
+      data          = random_512();
+      accepts       = accept_count;
+      present_cycle = 0;
+      end_cycle     = 0;
+      fork
+        ctrl_restore(restore_base, MAX_BEATS, code, label);
+        begin
+          @(posedge reg_ack);
+          frag_queue.push_back(make_fragment(HELD_QUAD, 1'b0, 4'hF, store_data(data), RETIRE_HELD));
+          step();
+          present_cycle = cycle;
+          waited = 0;
+          while (!axi_rready && waited < 5000) begin
+            step();
+            waited++;
+          end
+          while (axi_rready && waited < 20000) begin
+            step();
+            waited++;
+          end
+          end_cycle = cycle;
+        end
+      join
+      check_restore_reads(restore_base, MAX_BEATS, 1'b0, label);
+      axi_quiet();
+      if (accept_count != accepts + 1) begin
+        fail($sformatf("%s: %0d reads accepted by the end of the restore, expected 1", label,
+                       accept_count - accepts));
+      end else if (last_accept_cycle < end_cycle || present_cycle >= end_cycle) begin
+        fail($sformatf("%s: read presented in cycle %0d and accepted in cycle %0d, restore ended in cycle %0d",
+                       label, present_cycle, last_accept_cycle, end_cycle));
+      end
+      note($sformatf("%s: held read accepted %0d cycles after axi_rready fell", label,
+                     last_accept_cycle - end_cycle));
+
+      // all four pixels written, the error code kept
+      release_retire(HELD_QUAD, label);
+      wait_render_idle(500, label);
+      expect_status(code, label);
+      expect_quad(HELD_QUAD, 4'hF, data, label);
+
+      // the saved map holds only the held fragment's pixels
+      queue_readback();
+      wait_render_idle(5000, {label, ", read back"});
+      ctrl_save(save_base, {label, ", save"});
+      expected_map = '0;
+      expected_map[4 * HELD_QUAD +: 4] = 4'hF;
+      saved = saved_map(save_base);
+      if (saved != expected_map) begin
+        fail($sformatf("%s: saved map has %0d bits set, bits [%0d:%0d] %b; expected only those four",
+                       label, $countones(saved), 4 * HELD_QUAD + 3, 4 * HELD_QUAD,
+                       saved[4 * HELD_QUAD +: 4]));
+      end
+    end
+  endtask
+
   // Write bursts outstanding on ID 0: every B response is held until the
   // directory's write address has been taken, which does not wait for them
   task automatic directed_outstanding_bursts();
@@ -4415,8 +4732,8 @@ module tilemem_tb;
     if (!(selected inside {"", "ctrl_near_ack", "skip_copy", "skip_clear", "held_request",
                            "save_base_after_restore", "preempt_between_contexts", "ctrl_save_no_base",
                            "preempt_meets_ctrl", "ctrl_both_bits_busy", "preempt_after_restore_error",
-                           "read_and_format_errors", "outstanding_bursts", "base_written_twice",
-                           "preempt_dropped", "preempt_through_reset"})) begin
+                           "read_and_format_errors", "read_after_failed_restore", "outstanding_bursts",
+                           "base_written_twice", "preempt_dropped", "preempt_through_reset"})) begin
       fail($sformatf("unknown directed case %s", selected));
       return;
     end
@@ -4456,6 +4773,9 @@ module tilemem_tb;
     if (selected == "" || selected == "read_and_format_errors") begin
       directed_read_and_format_errors();
     end
+    if (selected == "" || selected == "read_after_failed_restore") begin
+      directed_read_after_failed_restore();
+    end
     if (selected == "" || selected == "outstanding_bursts") begin
       directed_outstanding_bursts();
     end
@@ -4487,7 +4807,7 @@ module tilemem_tb;
       "errors":      watchdog_cycles = 40000;
       "regs":        watchdog_cycles = 60000;
       "preempt":     watchdog_cycles = 60000;
-      "reset_gpu":   watchdog_cycles = 80000;
+      "reset_gpu":   watchdog_cycles = 160000;
       "reset_reg":   watchdog_cycles = 40000;
       "workload":    watchdog_cycles = 25000;
       "directed":    watchdog_cycles = 160000;
