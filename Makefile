@@ -9,7 +9,7 @@ JOBS     ?= 8
 
 include flow/flow.mk
 
-.PHONY: scan-flush all test test-model test-bench test-lanes fourstate test-route-check test-output-arcs test-correlation cases check-cases model tech early ci signoff help
+.PHONY: scan-flush all test test-model test-bench test-lanes fourstate save-pace test-route-check test-output-arcs test-correlation cases check-cases model tech early ci signoff help
 
 all: place
 
@@ -121,6 +121,29 @@ fourstate:
 	  echo "fourstate: $${last:-no verdict}"; \
 	  [ "$$last" = "FOURSTATE PASS" ] || { grep '^ERROR' build/fourstate/sim.log | head -n 20; exit 1; }
 
+# Save time of tiles whose blocks share one code width, and of an
+# uncompressed tile, at each lane count with AXI4 always ready: cycles from
+# the later of preempt_req and the last retire to the last B response
+SAVE_PACE_LANES = 2 3 4
+
+save-pace:
+	@mkdir -p build/save_pace && rm -f build/save_pace/save_pace.txt
+	@status=0; \
+	for lanes in $(SAVE_PACE_LANES); do \
+	  dir=build/save_pace/lanes$$lanes; mkdir -p $$dir; \
+	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module save_pace_tb \
+	    -DTM_LANES=$$lanes -Irtl -Itb --Mdir $$dir/obj tests/pace/save_pace_tb.sv rtl/*.sv \
+	    tb/axi_memory_model.sv tb/models/*.sv -o sim > $$dir/build.log 2>&1 \
+	    || { echo "save-pace: LANES=$$lanes build failed, see $$dir/build.log"; exit 1; }; \
+	  $$dir/obj/sim > $$dir/sim.log 2>&1; \
+	  grep '^PACE ' $$dir/sim.log >> build/save_pace/save_pace.txt; \
+	  last=$$(grep -E '^PACE (PASS|FAIL)' $$dir/sim.log | tail -n 1); \
+	  echo "save-pace: LANES=$$lanes $${last:-no verdict}"; \
+	  [ "$$last" = "PACE PASS" ] && ! grep -q '^PACE FAIL' $$dir/sim.log || status=1; \
+	done; \
+	cat build/save_pace/save_pace.txt; \
+	exit $$status
+
 # The hold ECO stage's route check on logs of runs r1e (clean) and c1e2
 # (49 violations), and on a log cut before its count
 test-route-check:
@@ -137,7 +160,7 @@ test-output-arcs:
 test-correlation:
 	$(PYTHON) tests/correlation/correlation_test.py
 
-test: test-model check-cases test-bench test-lanes fourstate test-route-check test-output-arcs test-correlation
+test: test-model check-cases test-bench test-lanes fourstate save-pace test-route-check test-output-arcs test-correlation
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -252,9 +252,9 @@ restored and replayed as in section 3.4.
 
 With no AXI4 back-pressure and a read latency of L cycles, the time from ``preempt_req`` to ``preempt_ack``
 is at most the drain (at most the time for the fragments in flight to retire, set by the blend unit), plus a
-running restore (at most 1,049 beats, about 1,100 + 2L cycles), plus the save (1,150 cycles at most after the
-drain for an uncompressed tile, and about 1,090 for the slowest compressed tile, whose blocks have W from 65 to
-124), plus the four cycles from the last B response to ``preempt_ack``. Back-pressure adds to each part without
+running restore (at most 1,049 beats, about 1,100 + 2L cycles), plus the save (1,087 cycles from the last retire
+to the last B response for an uncompressed tile, and 1,104 for the slowest compressed tile, whose blocks have W
+from 65 to 124, at every lane count; block specification, section 7.2), plus the four cycles from the last B response to ``preempt_ack``. Back-pressure adds to each part without
 bound; the block adds no other wait.
 
 4.4 Context switch

@@ -95,7 +95,7 @@ deltas into a W-bit code (lane i is built 128/(i+1) bits wide, since it only car
 codes to a 256-bit funnel and emits one 128-bit beat a cycle. Because every code of a block has the same width,
 the plane offsets and the number of codes merged per cycle are constants of the block, registered once, so the
 compaction shifters have static selects. A raw block passes its pixels through unshifted. Pass 1 of block n+1
-overlaps pass 2 of block n, so the W channel carries a beat in almost every cycle.
+takes turns with pass 2 of block n at the bank read port, so a block takes at least 32 cycles (section 7.2).
 
 2.4 Restore pipeline
 --------------------
@@ -400,19 +400,35 @@ Register port       45% of 4 ns   2,200             reg_clk
 7.2 Throughput
 --------------
 
-An uncompressed tile is 1 + 8 + 16 x 65 = 1,049 beats. With pass 1 of each block overlapped with pass 2 of the
-block before, the W channel carries a beat in every cycle after a start-up of about 30 cycles (the drain hand-
-over, pass 1 of block 0 and the pipeline), so the save ends about 1,080 cycles after the last retire, against the
-limit of 1,150, at any lane count from 2 to 4.
+An uncompressed tile is 1 + 8 + 16 x 65 = 1,049 beats, and a compressed block of width W is 2 + ceil(W/2)
+beats, from 6 beats at W = 8 to 64 at W = 124. The W channel carries one beat a cycle, but the save
+controller gives a block no fewer cycles than its reads and codes take. Both passes read a block through the
+one bank read port, 16 quads each, so a block takes at least 32 cycles at any lane count. Pass 2 merges as
+many codes a step as lanes are wide enough for: four at four lanes for W up to 32, three at three lanes for W
+up to 42, two for W up to 64, and one for W from 65 to 124, where only lane 0 is wide enough. A quad's four
+codes therefore take one step at four codes, two steps at two or three, and four at one, and a block with one
+code a step takes 64 steps plus its header and base, one cycle more than a raw block.
 
-A compressed block of width W is 2 + ceil(W/2) beats, and pass 2 carries min(LANES, floor(128/W)) codes a cycle,
-so it takes about 2 + 64 / min(LANES, floor(128/W)) cycles. The W channel therefore sets the pace only where
-that count is LANES or more codes fit a beat. At two lanes this holds for raw blocks and for W from 64 to 124;
-below W = 64 the lanes set the pace (a tile of W = 32 blocks takes about 575 cycles against about 320 at four
-lanes), and between W = 65 and 124 one code fits a beat, so a tile of such blocks takes about 1,090 cycles, the
-slowest tile at any lane count. Every tile saves within the 1,150-cycle limit; the requirement that the AXI4 port
-set the pace at any lane count is met at two lanes only for uncompressed and wide blocks, and this is listed as
-open.
+The save times measured by ``make save-pace`` are given below, with every block of the tile at one W,
+AXI4 always ready, in ``gpu_clk`` cycles from the later of ``preempt_req`` and the last retire to the last B
+response.
+
+============================ ===================== ========= ========= =========
+Tile                         Beats                 LANES = 2 LANES = 3 LANES = 4
+============================ ===================== ========= ========= =========
+W = 8, 16, 24, 32            105, 169, 233, 297    591       591       536
+W = 48, 64                   425, 553              591       591       591
+W = 65                       569                   1,104     1,104     1,104
+W = 80, 100, 124             681, 841, 1,033       1,103     1,103     1,103
+Uncompressed                 1,049                 1,087     1,087     1,087
+============================ ===================== ========= ========= =========
+
+The W channel sets the pace only for raw blocks, and compressed blocks come level with it only at W = 64
+(34 beats against about 34 cycles). Below that the bank read port sets the pace, at every lane count; three
+lanes save no cycle against two, and four lanes save 55 cycles for tiles with W up to 32. From W = 65 to 124
+the single code a cycle sets it, so such a tile is the slowest at any lane count, 1,104 cycles. Every tile
+saves within the limit of 1,150 cycles. The requirement that the AXI4 port set the pace at any lane count
+from 2 to 4 is not met, and this is listed as open.
 
 7.3 Clock, power and threshold voltage
 --------------------------------------
