@@ -4723,6 +4723,103 @@ module tilemem_tb;
     expect_status(CODE_NO_BASE, "preempt_req through reset, after preempt_ack");
   endtask
 
+  // Test mode with scan_en at 0 and both clocks running: each synchronized
+  // reset follows its port, so an access presented in the first cycle after
+  // a release has its usual latency (ID read acknowledged within two reg_clk
+  // cycles, read request accepted within two gpu_clk cycles)
+  task automatic directed_test_mode_reset();
+    logic [39:0] base;
+    longint      present_cycle;
+    int          accepts;
+    int          latency;
+    int          waited;
+
+    base = 40'h62_0001_2340;
+    set_save_base(base);
+    queue_full_tile(1, 1, 3);
+    wait_render_idle(3000, "test mode reset, tile");
+    test_mode = 1'b1;
+    step(4);
+
+    // rst_reg_n, then an ID read with the release
+    while (reg_lock) begin
+      @(posedge reg_clk);
+    end
+    reg_lock = 1'b1;
+    @(posedge reg_clk);
+    #(REG_DRIVE_NS);
+    rst_reg_n = 1'b0;
+    repeat (REG_RESET_CYCLES) @(posedge reg_clk);
+    #(REG_DRIVE_NS);
+    rst_reg_n = 1'b1;
+    reg_we    = 1'b0;
+    reg_addr  = REG_ID;
+    reg_req   = 1'b1;
+    waited    = 0;
+    while (!reg_ack && waited < 8) begin
+      @(posedge reg_clk);
+      #(REG_DRIVE_NS);
+      waited++;
+    end
+    if (!reg_ack) begin
+      fail("test mode reset: no reg_ack for an ID read presented with the release of rst_reg_n");
+    end else if (waited > 2) begin
+      fail($sformatf("test mode reset: ID read presented with the release of rst_reg_n acknowledged after %0d reg_clk cycles (at most 2)",
+                     waited));
+    end else if (reg_rdata != ID_VALUE) begin
+      fail($sformatf("test mode reset: ID read right after rst_reg_n returned %h", reg_rdata));
+    end
+    note($sformatf("test mode reset: ID read acknowledged %0d reg_clk cycles after the release of rst_reg_n", waited));
+    reg_req = 1'b0;
+    waited  = 0;
+    while (reg_ack && waited < 8) begin
+      @(posedge reg_clk);
+      #(REG_DRIVE_NS);
+      waited++;
+    end
+    reg_lock = 1'b0;
+    reg_expect(REG_SAVE_LO, 32'h0, "test mode reset: SAVE_BASE_LO after rst_reg_n");
+    reg_expect(REG_SAVE_HI, 32'h0, "test mode reset: SAVE_BASE_HI after rst_reg_n");
+
+    // rst_gpu_n, then a marker read presented with the release
+    step();
+    pulse_gpu_reset();
+    present_cycle = cycle;
+    accepts       = accept_count;
+    rd_gap        = 0;
+    rd_pause      = 1'b0;
+    frag_queue.push_back(make_fragment(random_below(256), 1'b1, 4'hF, -1, 2));
+    wait_accepts(accepts + 1, "test mode reset, read after rst_gpu_n");
+    latency = int'(last_accept_cycle - present_cycle);
+    if (latency > 2) begin
+      fail($sformatf("test mode reset: read presented with the release of rst_gpu_n accepted after %0d cycles (at most 2)",
+                     latency));
+    end
+    note($sformatf("test mode reset: read accepted %0d cycles after the release of rst_gpu_n", latency));
+    wait_render_idle(500, "test mode reset, read after rst_gpu_n");
+    expect_status(CODE_NONE, "test mode reset: STATUS after rst_gpu_n");
+
+    // back to functional mode, both domains reset through their synchronizers
+    step(4);
+    test_mode = 1'b0;
+    step(4);
+    rst_reg_n = 1'b0;
+    fork
+      pulse_gpu_reset();
+      begin
+        repeat (REG_RESET_CYCLES) @(posedge reg_clk);
+        #(REG_DRIVE_NS);
+        rst_reg_n = 1'b1;
+      end
+    join
+    /* verilator unroll_disable */
+    for (int address = 0; address < 8; address++) begin
+      reg_expect(5'(address), (address == REG_ID) ? ID_VALUE : 32'h0, "test mode reset: after the functional resets");
+    end
+    queue_full_tile(2, 1, 3);
+    wait_render_idle(3000, "test mode reset, tile after the functional resets");
+  endtask
+
   // The directed cases in order; +case=NAME runs one of them
   task automatic run_directed();
     string selected;
@@ -4733,7 +4830,8 @@ module tilemem_tb;
                            "save_base_after_restore", "preempt_between_contexts", "ctrl_save_no_base",
                            "preempt_meets_ctrl", "ctrl_both_bits_busy", "preempt_after_restore_error",
                            "read_and_format_errors", "read_after_failed_restore", "outstanding_bursts",
-                           "base_written_twice", "preempt_dropped", "preempt_through_reset"})) begin
+                           "base_written_twice", "preempt_dropped", "test_mode_reset",
+                           "preempt_through_reset"})) begin
       fail($sformatf("unknown directed case %s", selected));
       return;
     end
@@ -4784,6 +4882,9 @@ module tilemem_tb;
     end
     if (selected == "" || selected == "preempt_dropped") begin
       directed_preempt_dropped();
+    end
+    if (selected == "" || selected == "test_mode_reset") begin
+      directed_test_mode_reset();
     end
 
     // last, since it leaves the tile and the bases undefined
