@@ -160,7 +160,16 @@ the whole block, did not prove any of them equivalent. The check was run again w
 (sign-off checks bench, coverage and mutants at the commit that adds it): 27 of 30 and 19 of 20 control mutants caught, the same
 four survivors, and line and branch coverage unchanged at 99.43% and 99.41%.
 
-The four survivors are listed below, and the reason that no stimulus at the ports shows each follows the table.
+At commit 45066a0 (the RTL of the repairs after freeze, with the directed case ``test_mode_reset``), the check
+caught 27 of 30 mutants and 20 of 20 control mutants, with line and branch coverage at 99.75% and 99.70%
+(``signoff run --only lock,design,bench,coverage,mutants``). Its three survivors are mutants 0, 3 and 18 of
+the table below, drawn there as numbers 1, 4 and 18. Mutant 96 was not drawn. A fifth survivor, the test-mode
+bypass of a reset synchronizer stuck at 0, was caught once ``test_mode_reset`` was added. The same change in the
+synchronizer of ``rst_gpu_n`` on ``reg_clk`` alone is not caught: it delays a crossing acknowledge in test mode by
+about one ``reg_clk`` cycle, within the bound of interface section 5.1.
+
+The four survivors of run f01 are listed below, and the reason that no stimulus at the ports shows each follows
+the table.
 
 ==== ========================================== ============================================ ==============
 No.  Place                                      Change                                       Finding
