@@ -564,8 +564,9 @@ rst_reg_n  8 reg_clk cycles  Returns the register port to idle and clears the pr
                              running operation are not affected.
 ========== ================= ===================================================================
 
-The minimum lengths cover the two-stage reset synchronizer, the clock-gate latch that reset forces open, the
-deepest reset path through the pipelines, and the handshake of the register crossing. A reset of the other
+The synchronizers assert at once, so the minimum lengths cover the clock-gate latch that reset forces open, the
+deepest reset path through the pipelines, and the handshake of the register crossing (block specification,
+section 4.3). A reset of the other
 domain at the same time is allowed; each then behaves as stated.
 
 9. Protocol model checking
