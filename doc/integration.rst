@@ -217,8 +217,9 @@ reset in step with the clock.
 ``rst_gpu_n`` and ``rst_reg_n`` are active low, asserted asynchronously and released through a two-stage
 synchronizer in their own domain. No order between them is required: either may be asserted alone or with the
 other. No port of a domain accepts a transfer while its reset is asserted or until its synchronized release,
-and the first transfer may take place in the cycle after. The minimum lengths are given below (interface
-specification, section 8).
+and the first transfer may take place in the cycle after. ``rst_gpu_n`` is also released through a
+synchronizer on ``reg_clk``, so that a register access held across it is performed again after the reset. The
+minimum lengths are given below (interface specification, section 8).
 
 ========== ================== ========================================================================
 Reset      Minimum length     Note for the core
