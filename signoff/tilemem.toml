@@ -72,7 +72,7 @@ reason = "response data, held from before ack_flag rises until req_flag falls; r
 scheme = "reset"
 from = ["rst_gpu_n"]
 modes = ["func"]
-reason = "gpu_clk reset, released through the two-flop reset synchronizer"
+reason = "gpu_clk reset, released through a two-flop reset synchronizer in gpu_clk, and through another in reg_clk that holds the register crossing's acknowledge during the reset"
 
 [[crossing]]
 scheme = "reset"
