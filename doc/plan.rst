@@ -289,9 +289,9 @@ The tree is built by the flow's own scripts (``flow/scripts/cts_prepare.tcl`` an
   clock pins and 10 fF of wire behind a BUFx16f, and gates and registers are not mixed on a leaf, so that the
   balancing can pad a register leaf by the gate delay that it lacks. Each level above groups the
   buffers below it, at most 8 within 60 um, then 6 within 120 um, then 4, until the root gate drives four or
-  fewer. Every sink of a branch thus sits at the same depth. The leaves and the two levels above them are
-  grouped within one floorplan column (between the macro columns), so only the top level, driven by the root
-  gate, crosses a column. A leaf or first-level buffer stands at the centre of its group; from the second level
+  fewer. Every sink of a branch thus sits at the same depth. Every level is grouped within one floorplan column
+  (between the macro columns), so only the root gate's own net crosses a column; from the third level up each
+  column's buffers are halved until one is left in every column. A leaf or first-level buffer stands at the centre of its group; from the second level
   up a buffer stands at the point of its group's bounding box nearest to the root gate, so that the clock runs
   outward only.
 * Balancing. The registers' latencies at SS are balanced by BUFx2 delay cells ahead of the clock cells whose
@@ -350,7 +350,11 @@ and the 300 ps floor came after r4 (trials t11 and t12), and the ECO stage's tri
 (``runs/r5_release/record.rst``) is the first full run with all of them: every register within 308.4 ps at SS,
 every macro offset within 100 +/- 25 ps (78.3 to 108.8 ps, the trim adding one delay cell for u_bank2 and one
 for u_wstage_lo), and port skew 37.8 ps at SS. Release run r6 (``runs/r6_release/record.rst``) added the
-scan regrouping: every register within 297.1 ps at SS, macro offsets 85.9 to 104.7 ps, port skew 33.4 ps.
+scan regrouping: every register within 297.1 ps at SS, macro offsets 85.9 to 104.7 ps, port skew 33.4 ps. Release
+run r8 (``runs/r8_release/record.rst``) still grouped the levels above the second across columns, and a level-3
+net of the save branch was routed around the u_bank2 column: 362.9 ps at SS and port skew 84.9 ps. Trial t18
+(``runs/t18_tree_columns/record.rst``) grouped every level within a column: 322.5 ps at SS at global route on
+r8's placement; no full run has used it yet.
 
 6.2 Power grid
 --------------

@@ -173,14 +173,19 @@ detailed_placement
 # drives 4 or fewer. Every sink of a branch thus sits at the same depth, and
 # every net is short or has few loads.
 #
-# The leaves and the two levels above them stay within one column of the
-# floorplan, between the macro columns (the stage buffers and the two bank
-# columns): in run c1 a leaf of 10 registers on both sides of a bank column
-# was routed around the column's end, 33 ps of wire delay and 106 ps of
-# slew at global route, and the save branch reached 403 ps there. Trial c4c
-# kept the first level only within a column: a level-2 net of the bank
-# branch then crossed the u_bank2 column (111.6 um HPWL, 71 ps at global
-# route). Only the top level, driven from the root gate, crosses columns.
+# Every level stays within one column of the floorplan, between the macro
+# columns (the stage buffers and the two bank columns): in run c1 a leaf of
+# 10 registers on both sides of a bank column was routed around the
+# column's end, 33 ps of wire delay and 106 ps of slew at global route, and
+# the save branch reached 403 ps there. Trial c4c kept the first level only
+# within a column: a level-2 net of the bank branch then crossed the u_bank2
+# column (111.6 um HPWL, 71 ps at global route). Run r8 kept the leaves and
+# two levels within a column: a level-3 net of the save branch crossed the
+# u_bank2 column (61 fF, 136 ps at SS at global route). Only the root
+# gate's own net crosses columns. Each level from the third up leaves
+# fewer buffers in every column that holds more than one, and the three
+# macro columns make four floorplan columns, so the root gate ends with 4
+# or fewer.
 set leaf_limits  [dict create gate 8 register 32]
 set leaf_extent  25
 set level_limits {{8 60} {6 120} {4 1000}}
@@ -198,7 +203,6 @@ set level_limits {{8 60} {6 120} {4 1000}}
 # bank branch's level-2 net from the clock centre crossed the u_rstage and
 # u_bank2 columns, 111 ps at global route.
 set anchor_level 2
-set ::column_extent [expr {120 * [$block getDbUnitsPerMicron]}]
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set dbu          [$block getDbUnitsPerMicron]
 
@@ -232,12 +236,8 @@ proc floorplan_column {x} {
   return $column
 }
 
-# Groups of points split by floorplan column first where the groups are
-# small, then by halving
-proc column_groups {points limit extent column_extent} {
-  if {$extent > $column_extent} {
-    return [split_groups $points $limit $extent]
-  }
+# Groups of points split by floorplan column first, then by halving
+proc column_groups {points limit extent} {
   set columns [dict create]
   foreach point $points {
     dict lappend columns [floorplan_column [lindex $point 1]] $point
@@ -257,7 +257,7 @@ proc tree_level {block master points limit extent prefix nets_name {anchor {}}} 
   upvar $nets_name nets
   set inputs {}
   set index 0
-  foreach group [column_groups $points $limit $extent $::column_extent] {
+  foreach group [column_groups $points $limit $extent] {
     set name "${prefix}_$index"
     incr index
     set xs [lmap point $group {lindex $point 1}]
@@ -358,7 +358,11 @@ foreach gate [concat $root_gates [list $always_on]] {
   while {[llength $nodes] > 4} {
     lassign [lindex $level_limits [expr {min($level, [llength $level_limits]) - 1}]] limit extent
     set anchor [expr {$level >= $anchor_level ? [tilemem::centre $gate] : {}}]
+    set count [llength $nodes]
     set nodes [tree_level $block $trunk_master $nodes $limit [expr {$extent * $dbu}] "${prefix}_$level" nets $anchor]
+    if {$level >= [llength $level_limits] && [llength $nodes] == $count} {
+      error "cts_prepare: more than 4 floorplan columns hold tree buffers of [$gate getName]"
+    }
     incr level
     incr depth
   }
