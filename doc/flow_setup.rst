@@ -143,46 +143,42 @@ record judges that no stage reads optimistic against routed timing by more than 
 5.2 Correlation record
 ----------------------
 
-``make correlation`` times the routed, extracted database, takes its 200 worst setup paths and times each of
-them again from the same launch pin to the same endpoint on the global-route database, and compares the worst
-slack of each earlier stage with the routed one. The record of run f01 is ``runs/f01_route/correlation.txt``
-(section 1: path delay, section 2: stage optimism). It found 19 of the 200 paths more than 5% apart between
-global route and extraction (11 with the global-route delay low, down to a ratio of 0.927 on packer group
-registers, and 8 high, up to 1.054), so the first correlation result is not met. Every stage was within its
-margin. That run used the
-kit's layer values, since the fit came from its own extraction. The margins that the record derives from its
-optimism are written to the correlation folder and are not installed (``flow/tech/margins_fitted.tcl`` does
-not exist). ``margins.tcl`` sources that file wherever it exists.
+``make correlation`` times the routed, extracted database at SS and takes its 200 worst setup paths and their
+endpoints. It times each path again from the same launch pin to the same endpoint on the global-route database
+(section 1 of the record: path delay, each within 5%), and each endpoint's setup slack on the placement, clock
+tree and global-route databases (section 2: optimism, the stage's slack less the routed one, within the stage's
+margin at every endpoint). An endpoint that a stage's netlist does not hold is counted and not compared. The
+margins that the record derives cover the worst endpoint; they are written to the correlation folder and are
+not installed (``flow/tech/margins_fitted.tcl`` does not exist).
 
-Run c1 is the first run with the fit installed, and its record (``runs/c1_route/correlation.txt``) judges the
-fit: 12 of the 200 paths more than 5% apart (ratios 0.948 to 1.108; the paths over 5% are the control
-registers' paths, which global route reads long), against 19 in f01, so the first correlation result is still
-not met; every stage was within its margin. The margins it derives (place 85 ps, cts 60 ps, grt 20 ps) would be
-judged by the run after it, and are not installed.
+The record that the next blocks take over is that of run r8 (release 1.5, ``runs/r8_release/correlation.txt``),
+the fourth run after the fit of run f01 was installed. Neither result is met. 20 of the 200 paths are more than
+5% apart (0.949 to 1.069, mean absolute error 1.81%): short paths into control registers, two AXI4 valid
+outputs and the enables of one fine clock gate read slow, since global route reads their port and short nets
+at the block's average coupling, and two long lane paths through bundled nets read fast
+(``runs/r6_release/correlation_analysis.rst`` splits such paths net by net). No per-layer value removes both
+groups. Placement reads 17 of its 183 endpoints more than 100 ps optimistic (worst 569.9 ps, a clock-gate
+enable timed with ideal clocks), the clock tree stage 36 of 200 more than 60 ps (worst 121.8 ps, save-branch
+registers whose clock a detour of one tree net made late after that stage), and global route none over 45 ps.
+The records of the earlier runs give the figures below; before commit d55e03a they judged only the worst slack
+of each stage, and the endpoint figures were printed and not judged.
 
-Run r1 (release 1.0) is the second run with the fit installed (``runs/r1_release/correlation.txt``): 2 of the
-200 paths more than 5% apart (ratios 0.952 to 1.062); its optimism (place -11.1 ps, cts -40.6 ps, grt -10.6 ps)
-lies within c1's derived margins of 85, 60 and 20 ps.
+======= ================= ============================ ============================ =========================
+Run     Paths over 5%     Placement endpoints over     Clock tree endpoints over    Global route endpoints
+                          (worst)                      (worst)                      over (worst)
+======= ================= ============================ ============================ =========================
+f01     19                22 (298.6 ps)                47 (263.4 ps)                3 (58.2 ps)
+c1      12                1 (291.5 ps)                 6 (85.3 ps)                  0 (34.3 ps)
+r1      2                 3 (158.9 ps)                 30 (111.6 ps)                0 (34.2 ps)
+r2      1                 6 (167.9 ps)                 31 (120.5 ps)                0 (35.3 ps)
+r4      4                 8 (299.2 ps)                 16 (93.9 ps)                 1 (46.0 ps)
+r5      9                 3 (182.1 ps)                 4 (127.6 ps)                 0 (25.1 ps)
+r6      11                7 (274.2 ps)                 8 (98.4 ps)                  0 (39.5 ps)
+r8      20                17 (569.9 ps)                36 (121.8 ps)                0 (32.3 ps)
+======= ================= ============================ ============================ =========================
 
-Run r2 (release 1.1) is the third: 1 of the 200 paths more than 5% apart (ratios 0.955 to 1.060, mean
-absolute error 1.39%; the worst is the path to preempt_ack); every stage within its margin (place -12.2 ps,
-cts -41.7 ps, grt -11.7 ps). Run r4 (release 1.2) missed on 4 paths (0.946 to 1.053), three of them through
-cells that its hold ECO stage added after global route.
-
-Run r5 (release 1.3) missed on 9 paths (ratios 1.059 to 1.063): short paths from the input axi_wready through
-two hold buffers to the enable pins of one fine gate and its copies (219 to 225 ps), on which global route
-reads each short net's capacitance high (3.4 fF against 2.6 fF extracted on the port's net of trial t12,
-``runs/t1_trunk_trials/t12_correlation_path75.txt``), which the per-layer capacitance per um of the fit does
-not hold.
-
-Run r6 (release 1.4, the final run) is the latest, and its record (``runs/r6_release/correlation.txt``) is the
-correlation record that the next blocks take over: 11 of the 200 paths more than 5% apart (all 200 from 0.940
-to 1.058, mean ratio 1.0040, mean absolute error 1.95%), so the first correlation result is not met. Eight are
-short paths (238 to 282 ps) into control registers, which global route reads 5.2 to 5.8% slow, and three are
-long ones (two lane code registers and one output), read 5.3 to 6.1% fast. On one of each, global route reads the input port's net high (15.9 against 13.3 fF)
-and one internal net low (7.2 against 9.3 fF) (``runs/r6_release/correlation_paths_166_11.txt``). Every
-stage was within its margin (place -26.2 ps, cts -46.0 ps, grt -7.8 ps), so the second result is met. The
-margins that r6 derives are not installed. The table below is from run r6's record.
+Run f01 used the kit's layer values and c1 was the first run with the fit; each record's figures are in
+``runs/NAME/correlation.txt``. The table below is from run r8's record.
 
 .. include:: flow_setup_figures.rst
    :start-after: .. begin margins

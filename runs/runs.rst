@@ -60,6 +60,8 @@ t16     493197d+     2       clock tree, stopped     n/a       n/a        n/a   
 t17     493197d+     2       clock tree trial        -20.6     -76.0      +4.4    n/a        n/a   12,141.5     t15_tree_repeaters
 r7      6ad7a82      2       ECO round 2, stopped    +28.4     0          +5.1    0          39    12,141.5     r7_stopped
 e8      1c3b12a      2       hold ECO trial, routed  +29.4     0          +2.2    n/a        0     12,141.5     e8_eco_keep_port_nets
+r8      b67fa43      2       routed, release 1.5     +26.0     0          -4.8    0          0     12,132.9     r8_release
+t18     e6025bf      2       global route trial      +6.6      0          +4.3    0          n/a   12,132.9     t18_tree_columns
 ======= ============ ======= ======================= ========= ========== ======= ========== ===== ============ ======================
 
 The trial runs were made on the working tree before the commit that set ``LANES``; their figures are kept because
@@ -156,3 +158,10 @@ both of its routes.
 Trial e8 is the ECO stage of commit 1c3b12a with ``ECO_KEEP_PORT_MARGIN=20`` on a copy of run r6's routed
 database; its slack and hold are from a probe of its output on its own extraction with the mode constraints read
 after it (hold at FF, both views), its DRC column the router's count at the end of the stage.
+
+Run r8 is release 1.5, commit b67fa43, made in a clean clone of acc2521 that was moved on to 1b34169 during
+detailed routing (no flow stage's input changed; ``r8_release/record.rst``); its slack and hold are from the
+flow's final report on OpenRCX extraction (sign-off: setup +17.4 ps, hold -3.36 ps at FF on one endpoint), and
+its area is at placement. Trial t18 ran the clock tree stage of commit e6025bf and global route
+on a copy of r8's placement; its slack and hold are global route estimates after that stage's repair (hold at
+FF), its area r8's at placement.

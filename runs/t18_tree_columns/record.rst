@@ -17,7 +17,7 @@ that buffer's input to the next at SS on global-route estimates. The registers b
 into them missed hold by up to 97 ps with the 10 ps margin, so global route's repair added 1,153 hold buffers
 (release 1.4's run r6: 119).
 
-Trial t18 groups every level below the root gate's own net within one column (the commit that adds this record,
+Trial t18 groups every level below the root gate's own net within one column (commit e6025bf,
 ``flow/scripts/cts_prepare.tcl``). From the third level up each column's buffers are halved until one is left
 in every column, so with three macro columns the root gate drives four buffers at most; a fifth occupied
 column stops the stage with an error. It ran the clock tree stage and global route (``do-5_1_grt``) at 4
