@@ -2,12 +2,12 @@
 .. integration_figures.rst  Figures of the integration notes, generated
 .. ----------------------------------------------------------------------------
 
-.. Written by scripts/handoff/integration_doc.py (make integration-doc DOC_RUN=r6);
+.. Written by scripts/handoff/integration_doc.py (make integration-doc DOC_RUN=r8);
 .. do not edit. doc/integration.rst includes each part.
 
 .. begin run
 
-Figures come from run r6: its final database, the hand-off views and their read-back, the own clock and power measurements and the sign-off static drop analysis of that run.
+Figures come from run r8: its final database, the hand-off views and their read-back, the own clock and power measurements and the sign-off static drop analysis of that run.
 
 .. end run
 
@@ -86,12 +86,12 @@ west logic        VSS M9    21     28.41 33.41 38.41    28.60 63.86 99.11 134.36
 
 The static drop of the block at SS, with the stated macro powers and ideal supplies at the feed points, is given below against the specification's limit of 2% per rail. The drops of the levels add, so the grid above the block must keep within the remainder at the feed points.
 
-==== ===== ==== ============================================ ============== ==========
-Rail Drop  mV   Worst instance (x, y um)                     Share of limit Left above
-==== ===== ==== ============================================ ============== ==========
-VDD  0.89% 5.58 u_wstage_lo.u_macro (77.48, 226.368)         44%            1.11%
-VSS  0.98% 6.19 u_bank3_u_macro_clock_tap_1 (119.556, 121.5) 49%            1.02%
-==== ===== ==== ============================================ ============== ==========
+==== ===== ==== =========================================== ============== ==========
+Rail Drop  mV   Worst instance (x, y um)                    Share of limit Left above
+==== ===== ==== =========================================== ============== ==========
+VDD  1.17% 7.4  u_bank0_u_macro_clock_tap_1 (99.36, 122.31) 59%            0.83%
+VSS  0.77% 4.88 u_wstage_hi.u_macro (77.48, 182.784)        39%            1.23%
+==== ===== ==== =========================================== ============== ==========
 
 .. end drop
 
@@ -99,36 +99,36 @@ VSS  0.98% 6.19 u_bank3_u_macro_clock_tap_1 (119.556, 121.5) 49%            1.02
 
 The insertion delay of each branch, from the clock port to the register clock pins with the extracted parasitics, is given below in ps at SS and FF from the own clock measurement, each latency taken midway between its early and late arrival under the constraints' 5% OCV. The root gate column gives the latency at the clock pin of the branch's root gate.
 
-====== ========= ===== ========= ===== ===== ===== ====
+====== ========= ===== ========= ===== ===== ===== =====
 Corner Branch    Flops Root gate Min   Mean  Max   Skew
-====== ========= ===== ========= ===== ===== ===== ====
-SS     render    5463  81.0      231.1 261.8 287.4 56.3
-SS     save      5031  80.9      229.8 267.4 297.1 67.3
-SS     restore   4578  80.8      235.5 262.5 285.6 50.1
-SS     bank      1068  104.5     243.3 269.2 279.1 35.8
-SS     ctrl      176   104.3     248.1 279.4 288.8 40.7
-SS     always_on 70    -         281.4 283.1 286.5 5.1
-SS     reg_clk   151   -         85.5  89.5  92.2  6.7
-FF     render    5463  49.5      149.2 167.0 185.6 36.4
-FF     save      5031  49.5      147.9 171.3 183.8 35.9
-FF     restore   4578  49.8      150.0 163.6 178.5 28.5
-FF     bank      1068  61.3      149.7 171.4 178.3 28.6
-FF     ctrl      176   61.6      149.7 177.3 182.1 32.3
-FF     always_on 70    -         166.8 177.4 180.3 13.5
-FF     reg_clk   151   -         55.4  58.3  60.2  4.8
-====== ========= ===== ========= ===== ===== ===== ====
+====== ========= ===== ========= ===== ===== ===== =====
+SS     render    5463  83.1      236.3 266.2 292.3 56.1
+SS     save      5031  48.8      240.5 290.8 362.9 122.4
+SS     restore   4578  84.0      237.8 264.5 291.1 53.3
+SS     bank      1068  110.5     260.7 271.5 301.3 40.6
+SS     ctrl      176   107.9     258.4 274.2 292.9 34.5
+SS     always_on 70    -         275.3 280.4 296.0 20.7
+SS     reg_clk   153   -         87.1  90.4  93.5  6.4
+FF     render    5463  50.8      152.8 171.1 183.0 30.1
+FF     save      5031  32.3      150.9 197.7 269.9 119.0
+FF     restore   4578  51.3      151.9 164.1 179.2 27.3
+FF     bank      1068  64.8      162.4 170.1 183.4 21.1
+FF     ctrl      176   63.7      160.0 177.7 182.0 22.1
+FF     always_on 70    -         174.5 176.3 179.0 4.5
+FF     reg_clk   153   -         56.7  58.9  61.3  4.6
+====== ========= ===== ========= ===== ===== ===== =====
 
 The Liberty models carry the insertion delay as clock tree path arcs on each clock port, without OCV, from the earliest to the latest clock pin of the domain (macro clock pins included). They are given below in ps.
 
 ====== ======= ======== ======
 Corner Clock   Earliest Latest
 ====== ======= ======== ======
-SS     gpu_clk 145.2    290.8
-SS     reg_clk 72.6     84.3
-TT     gpu_clk 110.7    221.6
-TT     reg_clk 57.1     66.2
-FF     gpu_clk 91.4     185.6
-FF     reg_clk 49.2     57.0
+SS     gpu_clk 118.8    357.8
+SS     reg_clk 73.7     85.2
+TT     gpu_clk 95.6     300.7
+TT     reg_clk 58.2     67.2
+FF     gpu_clk 83.1     271.4
+FF     reg_clk 50.2     58.0
 ====== ======= ======== ======
 
 .. end clock
@@ -156,16 +156,16 @@ The block's timing at its pins is given below for each interface in ps, counted 
 ==================== ======= ======= ========== ============ ========== ============= ===============
 Interface            Clock   Outside Outside ps In latest SS In hold FF Out latest SS Out earliest FF
 ==================== ======= ======= ========== ============ ========== ============= ===============
-Blend write          gpu_clk 40%     377        811.6        127.0      656.1         274.5
-Blend read request   gpu_clk 40%     377        751.2        124.0      653.9         277.8
-Blend read response  gpu_clk 40%     377        858.2        87.3       704.5         230.5
-AXI4 write address   gpu_clk 55%     519        994.4        108.0      594.7         228.2
-AXI4 write data      gpu_clk 55%     519        899.6        102.2      602.6         226.0
-AXI4 write response  gpu_clk 55%     519        910.1        108.0      597.0         246.6
-AXI4 read address    gpu_clk 55%     519        1014.3       122.1      607.7         216.6
-AXI4 read data       gpu_clk 55%     519        964.8        126.1      602.2         245.9
-Register port        reg_clk 45%     1800       3425.2       29.4       342.4         118.9
-Preemption handshake gpu_clk 55%     519        895.6        73.4       538.2         264.4
+Blend write          gpu_clk 40%     377        812.4        123.1      673.4         272.7
+Blend read request   gpu_clk 40%     377        745.7        115.7      666.4         274.4
+Blend read response  gpu_clk 40%     377        892.4        110.0      678.6         235.5
+AXI4 write address   gpu_clk 55%     519        1001.0       110.7      587.6         224.5
+AXI4 write data      gpu_clk 55%     519        898.5        102.4      601.9         222.8
+AXI4 write response  gpu_clk 55%     519        962.7        107.2      597.7         236.5
+AXI4 read address    gpu_clk 55%     519        1000.0       109.1      595.7         217.7
+AXI4 read data       gpu_clk 55%     519        974.1        126.7      599.3         248.1
+Register port        reg_clk 45%     1800       3421.8       28.2       336.8         119.8
+Preemption handshake gpu_clk 55%     519        872.6        85.3       595.2         269.7
 ==================== ======= ======= ========== ============ ========== ============= ===============
 
 .. end ports
@@ -220,13 +220,13 @@ Pad   free
 
 .. begin power
 
-The standard-cell power at SS 100 C, from the bench's workload run on the final netlist with the extracted parasitics, is given below in uW. The macros' own power is listed apart and is not counted. Idle power is 13.85% of sustained-save power against the limit of 15%.
+The standard-cell power at SS 100 C, from the bench's workload run on the final netlist with the extracted parasitics, is given below in uW. The macros' own power is listed apart and is not counted. Idle power is 13.95% of sustained-save power against the limit of 15%.
 
 ============== ======================================= ======== ========== ========= ======= ========
 Workload       Window                                  Cells    Clock tree Registers Logic   Macros
 ============== ======================================= ======== ========== ========= ======= ========
-sustained save 2026 ns to 5153 ns, 3316 gpu_clk cycles 19715.78 6522.15    6262.92   6931.28 18049.77
-idle           5157 ns to 7232 ns, 2200 gpu_clk cycles 2730.05  1060.35    224.36    1445.08 1031.20
+sustained save 2026 ns to 5153 ns, 3316 gpu_clk cycles 20524.61 6838.41    6228.87   7457.85 18039.44
+idle           5157 ns to 7232 ns, 2200 gpu_clk cycles 2864.09  1078.02    224.87    1560.63 1031.20
 ============== ======================================= ======== ========== ========= ======= ========
 
 .. end power
