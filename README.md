@@ -6,144 +6,127 @@ cycles over 512-bit ports, and on preemption drains the fragments in flight and 
 block by block, with its progress map over an AXI4 master port; a restore reads it back. It is implemented on
 ASAP7 at 1.06 GHz (943 ps) with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-<img src="runs/r6_release/layout.png" width="260" alt="Routed block, run r6 (release 1.4), without supply nets and wires: logic west, staging macros in the middle column, bank columns east; flops coloured by clock branch">
-<img src="runs/r6_release/clock_tree.png" width="260" alt="Clock tree of run r6 by branch: render green, save yellow, restore cyan, bank red, control magenta, trunk and reg_clk blue">
+<img src="runs/r8_release/layout.png" width="260" alt="Routed block, run r8 (release 1.5), without supply nets and wires: logic west, staging macros in the middle column, bank columns east; flops coloured by clock branch">
+<img src="runs/r8_release/clock_tree.png" width="260" alt="Clock tree of run r8 by branch: render green, save yellow, restore cyan, bank red, control magenta, trunk and reg_clk blue">
 
-**State: not signed off.** Release 1.4 is commit dbc37fe, made by run r6: `make signoff NUM_CORES=8 JOBS=10`
-with an empty build folder, on a clone that started at commit 5135aca and was moved on to dbc37fe during
-detailed routing (the run stopped there and started again); make kept synthesis, floorplan and placement, as
-their inputs' content had not changed (`runs/r6_release/record.rst`). Since release 1.3 the ECO stage reads the
-mode constraints after its extraction, so it times each port from the reference register that sign-off chooses,
-and the clock tree stage regroups the scan chains by clock leaf within stretches of 48 flops (global route:
-119 hold buffers against 444 in r5). The sign-off command at the release commit ended in **SIGNOFF FAIL**:
-28 checks pass, among them clocks (port skew 33.4 ps against 47.2 ps at SS, clock-pin slew 45.9 ps at TT), rtl,
-electrical and record; slack fails on hold at two scan input port paths, `scan_in[7]` by 9.64 ps at FF and
-4.48 ps at TT and `scan_in[6]` by 3.09 ps at FF (setup +28.3 ps at SS). The ECO stage had repaired hold on the
-routed database's extraction (`scan_in[7]` at +10.4 ps) and then routed every signal net again, which made
-those two long port nets shorter. Commit bc1180a lists them as pending and records r6's figures; the sign-off
-command run again on r6's results in a clean clone of bc1180a ends in **SIGNOFF OPEN**: 28 checks pass and
-slack is open on those endpoints alone. The own clock measurement passes (insertion 297.1 ps at SS, every macro
-offset within 100 +/- 25 ps, 85.9 to 104.7 ps); the own correlation record fails on 11 of 200 paths, so
-`make signoff` exits 2. Release 1.3 (run r5) missed hold on one endpoint by 0.43 ps at FF.
-
-After release 1.4, run r7 tried a second ECO round that times and repairs the first round's own route: it saw
-r6's miss (-9.4 ps at FF) and repaired it with 9 buffers, but its route of the 24 changed nets into the other
-nets' wires held at 39 violations, the same after their nets' wires were freed, and r7 was stopped before the
-finishing steps (`runs/r7_stopped/record.rst`). The round is off (`FLOW_ECO_ROUNDS = 1`). Trial e8 instead keeps,
-in the ECO stage's route of every net, the wires of the nets on port paths under 20 ps of hold slack after the
-repair: on r6's routed database it routed clean, and the sign-off command on its finished result (fill and GDS
-in the same flow variant) passes every timing item in both modes, hold +3.0 ps at FF, +9.9 ps at TT and
-+17.4 ps at SS; its slack check fails only on r6's four pending hold rows, under which nothing fails there,
-and every other check passes (SIGNOFF FAIL on those rows alone; `runs/e8_eco_keep_port_nets/record.rst`). The flow sets this since commit 397e8b2; it is not a release, since
-no release run from a clean checkout has used it yet.
+**State: not signed off.** Release 1.5 is commit b67fa43, made by run r8 after the two RTL repairs of commit
+acc2521 (a read accepted just after a failed restore took a stale skip copy, and a register access held across
+`rst_gpu_n` was acknowledged without being performed; block specification, section 10). Run r8 is
+`make signoff NUM_CORES=8 JOBS=10` from a clean clone of acc2521 with an empty build folder, moved on to
+1b34169 during detailed routing, which changes no input of any flow stage (`runs/r8_release/record.rst`). The
+sign-off command at 1b34169 ended in **SIGNOFF FAIL**: 25 checks pass, among them bench, coverage, mutants,
+rtl, equivalence, crossings, DRC, LVS, IR drop and power; slack, clocks and electrical fail, and record failed
+on r6's figure record. Every miss of slack, clocks and electrical comes from one clock net: the save branch's level-3 net of
+`u_cg_save_u_icg_tree_3_0`, which drives level-2 buffers on both sides of the u_bank2 macro column and which
+global route took around the column's south end (61 fF, 136 ps at SS), so the save registers below it are
+clocked up to 72 ps after the branch mean. Commit b67fa43 writes the pending list and the figure record from
+that report; the sign-off command run again on r8's results in a clean clone of b67fa43 ends in
+**SIGNOFF OPEN**: 26 checks pass, record included, and slack, clocks and electrical are open on those rows alone
+(36 min at -j 10). The own scripts fail on the clock measurement and the correlation record, so
+`make signoff` exits 2. Trial t18 (`runs/t18_tree_columns`) keeps every tree level below the root gate's net
+within one floorplan column: on r8's placement, global route's hold buffers fell from 1,153 to 118 and the save
+branch from 374.0 to 322.5 ps at SS; the flow sets this since commit e6025bf, and no full run has
+used it yet.
 
 ## Targets and results
 
 Each figure names its run; runs and their commits are listed in `runs/runs.rst`, and each run's record is in its
-folder under `runs/`. Run r6 is release 1.4 (commit dbc37fe); run r5 is release 1.3 (commit 71d403e) and run
-r4 release 1.2 (commit 2564486), given where they differ. Bench, coverage and mutant figures come from run r6's
-sign-off at the release commit.
+folder under `runs/`. Run r8 is release 1.5; run r6 (release 1.4, commit dbc37fe, RTL before the repairs of
+commit acc2521) is given where it differs. Bench, coverage and mutant figures come from r8's sign-off.
 
-| Target | Limit | Release 1.4, run r6 | Other runs | Source |
+| Target | Limit | Release 1.5, run r8 | Release 1.4, run r6 | Source |
 |---|---|---|---|---|
-| Save of an uncompressed tile | 1,150 cycles | 1,086 cycles | same in all | bench, `raw_drain_cycles` |
-| Save of the slowest compressed tile | 1,150 cycles | 1,103 cycles | same in all | bench, `slow_drain_cycles` |
-| Quad read latency | 5 cycles | 4 cycles | same in all | bench, `quad_read_cycles` |
-| Setup at SS, routed and extracted | met | met, +28.3 ps | r5 +41.4 ps, r4 +10.3 ps | sign-off `slack` |
-| Hold at FF, TT and SS, routed and extracted | met | -9.64 ps at FF on 2 of 35,126 endpoints (`scan_in[7]` to `u_progress.skip_mask[147]_reg/SI`, `scan_in[6]` to `u_reg_cdc.rsp_data[13]_reg/SI` at -3.09 ps), -4.48 ps at TT on the first, pending; SS +1.9 ps (ECO stage: 15 cells, route clean) | r5 -0.43 ps at FF on 1 endpoint; r4 +1.9 ps (308 ECO cells); r7 (second ECO round) stopped, its route left 39 violations; trial e8 (port wires kept): met, +3.0 ps at FF, +9.9 ps at TT | sign-off `slack` |
-| Port skew, 5% of the period | 47.2 ps | met, 33.4 ps at SS | r5 37.8 ps; r4 49.3 ps (57 over) | sign-off `clocks` |
-| Clock-pin slew at TT | 60 ps | met, 45.9 ps | r5 48.1 ps | sign-off `clocks` |
-| Slew, capacitance, fan-out in both modes | clean | clean | clean in r5, r4 | sign-off `electrical` |
-| Clock insertion delay at SS | 350 ps | met, 297.1 ps (save); registers from 229.8 ps, branch means within 21.3 ps | r5 308.4 ps; r4 328.3 ps | `make clock-measure` |
-| Macro clock offset at SS | 100 +/- 25 ps | met, 85.9 to 104.7 ps, all 8 | r5 78.3 to 108.8 ps; r4 5 outside | `make clock-measure` |
-| Flops behind a clock gate | 95% at least | 99.85% | 99.85% in r5 | `make measure` |
-| Placed standard cells | corrected to the frozen RTL's count (plan, section 9) | 83,234 in the final netlist, 15 of them from the ECO stage; 75,171 synthesized | r5 84,712 | sign-off `size`, `5_4_eco_repair.txt` |
-| Utilization | 54% | 57.31% routed | r5 57.60% | `make measure` |
-| SLVT share | 35% at most | 2.94% | r5 2.89% | `make measure` |
-| Idle power / sustained-save power | 15% at most | 13.85% | r5 13.82% | `make power-final` |
-| Global-route delay against extracted, 200 worst paths | each within 5% | 189 of 200; ratios 0.940 to 1.058 (8 short paths into control registers read slow, 3 long paths read fast) | r5 191, r4 196 | `make correlation` |
-| Stage optimism against routed timing | within each stage's margin | place -26.2, cts -46.0, grt -7.8 ps against 100, 60, 45 | within in r5, r4 | `make correlation` |
-| Global route overflow | none | none | none in r5, r4 | global route log |
-| Die outline | 39,446 um2 at most | 157.015 x 251.224 um, 39,445.9 um2 | same in r5, r4 | sign-off `goals` |
-| RTL coverage | 90% lines and branches | 99.75% and 99.55% | | sign-off `coverage` |
-| Mutants | the bar | 90% (control 95%); 4 survivors argued equivalent (doc/review.rst, section 3) | same in r5 | sign-off `mutants` |
-| Protocol models | no error | both models clean; 8 broken variants each caught | | `make model` |
-| Scan chains: trace and flush on the final netlist | 16 chains | 16 chains, 0 errors | | `make scan-flush` |
-| Hand-off views read back | match | match: every figure within 0.45 ps at every corner; self-test catches 3 of 3 broken views (on r5's views) | r5 with the views of release 1.3: 4 figures at FF 3.55 ps out; r5 with the output tables of commit 95b6ecf: every figure within 0.45 ps | `make handoff-check` |
-| RTL against the final netlist | pass | pass, every item | r5 pass | sign-off `rtl` |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN on r6's results with the pending list and figure record of commit bc1180a; SIGNOFF FAIL at the release commit (slack) | r5: SIGNOFF OPEN (slack) | `runs/r6_release/signoff_verdict_summary.txt` |
-| Static IR drop at SS | 2% | 0.89% VDD, 0.98% VSS | r5 0.89% VDD, 1.07% VSS | sign-off `ir` |
-| Power at SS (workload run) | none stated | 48.99 mW | r5 49.02 mW | sign-off `power` |
-| DRC, LVS, routing, grid, macros, placement, crossings, equivalence, gate-level simulation | pass | pass | pass in r5, r4 | sign-off |
+| Save of an uncompressed tile | 1,150 cycles | 1,086 cycles to the last W beat; 1,087 to the last B response at every lane count | same | bench `raw_drain_cycles`; `make save-pace` |
+| Save of the slowest compressed tile | 1,150 cycles | 1,103 cycles to the last W beat; 1,104 to the last B response at every lane count | same | bench `slow_drain_cycles`; `make save-pace` |
+| Save paced by the AXI4 port, LANES 2 to 4 | the port sets the pace | not met: only raw blocks; tiles of W = 8 to 64 (105 to 553 beats) take 591 cycles at 2 and 3 lanes (536 at 4 lanes for W up to 32), W = 65 to 124 (569 to 1,033 beats) 1,103 to 1,104 cycles at every lane count; pending | same, measured on its RTL | `make save-pace` |
+| Quad read latency | 5 cycles | 4 cycles | same | bench `quad_read_cycles` |
+| Setup at SS, routed and extracted | met | met, +17.4 ps | +28.3 ps | sign-off `slack` |
+| Hold at FF, TT and SS, routed and extracted | met | -3.36 ps at FF on 1 of 35,090 endpoints (`u_save_ctrl.p2_quad_data[0]_reg/D`), pending; TT +9.9 ps, SS +16.1 ps | -9.64 ps at FF on 2 scan input port paths | sign-off `slack` |
+| Port skew, 5% of the period | 47.2 ps | 84.9 ps at SS on 2 of 2,899 port registers, pending | 33.4 ps | sign-off `clocks` |
+| Clock-pin slew | 60 ps | 38.3 ps | 45.9 ps at TT | sign-off `clocks` |
+| Slew, capacitance, fan-out in both modes | clean | slew 0.3466 ns at FF at 2 save-tree buffer inputs (limit 0.32 ns), pending; the rest clean | clean | sign-off `electrical` |
+| Clock insertion delay at SS | 350 ps | 362.9 ps (save branch; mean 290.8 ps), pending | 297.1 ps | `make clock-measure` |
+| Macro clock offset at SS | 100 +/- 25 ps | 71.7 ps at u_bank3, pending; the other 7 from 85.8 to 118.4 ps | 85.9 to 104.7 ps | `make clock-measure` |
+| Flops behind a clock gate | 95% at least | 99.84% | 99.85% | `make measure` |
+| Placed standard cells | corrected to the frozen RTL's count (plan, section 9) | 86,501 placed, 48 of them from the ECO stage; 75,105 synthesized | 83,234; 75,171 | sign-off `size`, `5_4_eco_repair.txt` |
+| Utilization | 54% | 57.94% routed | 57.31% | `make measure` |
+| SLVT share | 35% at most | 3.11% | 2.94% | `make measure` |
+| Idle power / sustained-save power | 15% at most | 13.95% | 13.85% | `make power-final` |
+| Global-route delay against extracted, 200 worst paths | each within 5% | 180 of 200; ratios 0.949 to 1.069, pending | 189 of 200 | `make correlation` |
+| Stage optimism against routed timing, 200 worst endpoints | each within its stage's margin | placement 17 of 183 over 100 ps (worst 569.9 ps), clock tree 36 of 200 over 60 ps (worst 121.8 ps), global route none over 45 ps; pending | placement 7, clock tree 8 over (worst 274.2 and 98.4 ps) | `make correlation` |
+| Global route overflow | none | none | none | global route log |
+| Die outline | 39,446 um2 at most | 157.015 x 251.224 um, 39,445.9 um2 | same | sign-off `goals` |
+| RTL coverage | 90% lines and branches | 99.75% and 99.70% | 99.75% and 99.55% | sign-off `coverage` |
+| Mutants | the bar | 90% (control 100%); 3 survivors argued equivalent (doc/review.rst, section 3) | 90% (control 95%) | sign-off `mutants` |
+| Protocol models | no error | both models clean; 8 broken variants each caught (not run this session; the models have not changed) | same | `make model` |
+| Scan chains: trace and flush on the final netlist | 16 chains | 16 chains, 0 errors | same | `make scan-flush` |
+| Hand-off views read back | match | match: every figure within 0.44 ps at every corner | every figure within 0.45 ps | `make handoff-check` |
+| RTL against the final netlist | pass | pass, every item | pass | sign-off `rtl` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN on r8's results with the pending list and figure record of commit b67fa43 (slack, clocks, electrical); SIGNOFF FAIL at 1b34169 (also record) | SIGNOFF OPEN (slack) | `runs/r8_release/signoff_verdict_summary.txt` |
+| Static IR drop at SS | 2% | 1.17% | 0.89% VDD, 0.98% VSS | sign-off `ir` |
+| Power at SS (workload run) | none stated | 49.43 mW | 48.99 mW | sign-off `power` |
+| DRC, LVS, routing, grid, macros, placement, crossings, equivalence, gate-level simulation | pass | pass | pass | sign-off |
 
 ## What is closed and what is open
 
 Closed: specification and interface (doc/), with the protocol's ordering and replay rules model-checked in two
-Murphi models (`make model`, interface section 9), each counterexample of a broken rule a directed bench case,
-and the outcome stated wherever two requests meet (interface section 7, each with its directed case); the full
-RTL at LANES = 2 with the bench passing at 2, 3 and 4 lanes; reference model and generated cases; constraints
-for both modes; the technology set-up with per-layer R and C and per-cut via R fitted on run f01 and installed
-(`doc/flow_setup.rst`, whose figures are from run r6); floorplan with the die fixed at the outline of RTL freeze
-(goal met on runs r1 to r6), placement, scan (16 chains, regrouped by clock leaf within stretches after the
-clock tree); global and detailed routing without overflow or router violations, fill and GDS; setup at every
-corner; hold at SS, and at TT and FF on every endpoint but the two scan input port paths below (run r6; the ECO
-stage routes every signal net again and fails on any router violation, `tests/eco` shows the check stop a route
-left at 49 violations); every electrical item in both modes; the clock tree: port skew, clock-pin slew,
-insertion and macro offsets (run r6: 33.4 ps, 45.9 ps at TT, 297.1 ps and 85.9 to 104.7 ps at SS); RTL against
-the final netlist (run r6, every item); the hand-off views of run r6 (`make handoff`; `doc/integration.rst`
-gives r6's figures), whose output tables now come from the block's own timing.
+Murphi models (`make model`, interface section 9), and the outcome stated wherever two requests meet
+(interface section 7, each with its directed case); the largest cycle counts at the ports (interface
+section 5.1); the full RTL at LANES = 2 with the bench passing at 2, 3 and 4 lanes, including the directed
+cases of the two repairs (a read held through a restore that fails after the map beats, and `rst_gpu_n` at its
+minimum length swept over every cycle of a crossing register access), each of which fails on the RTL before
+acc2521; reference model and generated cases; constraints for both modes; the technology set-up
+(`doc/flow_setup.rst`); floorplan with the die fixed at the outline of RTL freeze, placement, scan (16 chains),
+global and detailed routing without overflow or router violations, fill and GDS; setup at every corner; hold at
+TT and SS; the ECO stage's route, which keeps the wires of the port-path nets under 20 ps of hold slack (194
+nets in r8; both scan input port paths of r6 now meet hold); RTL against the final netlist; IR drop, DRC, LVS;
+the hand-off views of run r8 (`make handoff`, `make handoff-check`: every figure of the models within
+0.44 ps of the block's own timing; `doc/integration.rst` gives r8's figures).
 
-Open, each with its best figure, cause and the attempts made:
-- Hold at FF and TT (sign-off `slack`, pending). Release 1.4: -9.64 ps at FF on `scan_in[7]` to
-  `u_progress.skip_mask[147]_reg/SI` (-4.48 ps at TT) and -3.09 ps at FF on `scan_in[6]` to
-  `u_reg_cdc.rsp_data[13]_reg/SI`, both port paths into the first flop of a chain. The ECO stage repaired hold
-  on the routed database's extraction, where `scan_in[7]`'s path had +10.4 ps (its port buffer's net 15.2 fF),
-  and then routed every signal net again from its guides: that net came out at 8.3 fF, its wire delay fell from
-  25.9 to 9.5 ps, and its sharper slew raised the flop's hold time by 5.6 ps. The scan regrouping of commit dbc37fe made `u_progress.skip_mask[147]_reg` the
-  first flop of chain 7 (r5: `u_progress.map[145]_reg`). Fixes, not made: keep each chain's first flop, the one
-  nearest its port, in the regrouping.
-  Attempts: r5 (-0.43 ps at FF on `scan_in[10]`, the port's reference register chosen before routing; fixed
-  in 5135aca, trial e6), r6 (this), r7 (a second ECO round on the first round's route: it found this path at
-  -9.4 ps at FF and repaired it with 9 buffers, but the route of its 24 changed nets into the kept wires held at
-  39 violations beside the new buffers at the west-edge ports and along the south edge, the same after the
-  wires of the nets in those violations were freed; trial e7 and `runs/r7_stopped`); best: r4 +1.9 ps with 308
-  ECO cells (release 1.2, open on clocks). Trial e8 (`runs/e8_eco_keep_port_nets`) keeps, in the ECO stage's
-  route of every net, the wires of the 875 nets on port paths under 20 ps of hold slack after the repair
-  (`ECO_KEEP_PORT_MARGIN=20`, commit 1c3b12a; the flow sets it since the commit after this trial's record,
-  `FLOW_ECO_KEEP_PORT_MARGIN = 20`): on r6's routed database it routed clean, and on
-  its own extraction with the references chosen there hold reads +3.1 ps at FF (+2.2 ps with the test inputs
-  released), `scan_in[7]` +7.70 ps and `scan_in[6]` +6.38 ps, setup +29.4 ps at SS; the same probe reads r6's
-  final database within 0.21 ps of its sign-off. No release run has used it yet.
-- Correlation (own record). Release 1.4: 11 of the 200 worst paths differ by more than 5% between global route
-  and extraction (0.940 to 1.058; mean ratio 1.0040): 8 short paths (238 to 282 ps) from the port `preempt_req`
-  into `u_ctrl`, which global route reads 13 to 15 ps slow, and 3 long ones (two lane code registers and the
-  output `bl_rsp_data[416]`) read 29 to 49 ps fast. All eleven were split net by net on r6's data, with the
-  extracted networks of each group of nets put in place of the estimate
-  (`runs/r6_release/correlation_analysis.rst`): two thirds of each short path's difference is the port net,
-  which global route reads at the block's average M5 coupling (13.58 against 11.00 fF) while it has few
-  neighbours; the long paths run through bundled nets with neighbours on both sides (0.20 to 0.26 fF/um
-  extracted, 73 to 84% coupling) and through two placement-buffer trees routed the long way. Long M5 nets
-  extract from 0.115 to 0.234 fF/um (5th to 95th percentile), so no per-layer value, which is all the fitted
-  set-up holds, removes both groups. Proposed, not made: a coupling term by track usage in the global-route
-  estimate (fitted on r6 alone it takes `preempt_req` to 11.33 fF; it would not remove the long group), to be
-  judged on the run after the fit. Stage optimism is within every margin. r5: 9, r4: 4, r2: 1, r1: 2, c1: 12.
-- Clock slew inside the tree at SS, against the 60 ps bar that the clock-pin check applies at TT: on r6's
-  extraction 13 inputs of upper tree cells read over 60 ps at SS (106.4 ps at `clock_always_on_tree_1_0/A`,
-  104 um from its driver; 60.5 ps at the first buffer of u_bank1's macro chain); every register clock pin is
-  under 50 ps. The SDC sets no clock-path limit, so the own measurement reports these only. Trials t15 and
-  t15c (`runs/t15_tree_repeaters`) put repeaters on tree nets longer than 50 um and 50 um segments in the macro
-  chains: tree inputs over 60 ps at SS on placement estimates fell from 19 to 1, but the branch means moved
-  apart (spread 26.7 to 36.4 ps), which endangers port skew (33.4 ps of 47.2 in r6), because the balancing
-  pads a branch only in whole delay cells of 25 to 27 ps; trials t16 and t17 (rounding the cell count) did not
-  close the spread. Not taken into the release; a finer delay step is what the balancing needs.
+Open, each with its figure and cause (the first five in `signoff/pending`):
+- Clock tree of the save branch (sign-off `clocks`, `electrical` and `slack`, own clock measurement). The
+  clock tree stage of r8 kept the leaves and the two levels above them within one floorplan column and grouped
+  higher levels across columns. In r8 the save branch's level-3 buffer `u_cg_save_u_icg_tree_3_0`, west of the
+  macro columns, drove level-2 buffers on both sides of the u_bank2 column; global route took that net around
+  the column's south end (61 fF, 136 ps at SS at global route, 1,153 hold buffers against r6's 119). The
+  registers below it are clocked up to 72 ps after the branch mean: insertion 362.9 ps at SS (limit 350), port
+  skew 84.9 ps (limit 47.2) on 2 port registers, slew 0.3466 ns at the two level-2 buffer inputs (limit
+  0.32 ns), hold -3.36 ps at FF on one endpoint (`g_bank[0].u_bank_if.rdata[0]_reg` to
+  `u_save_ctrl.p2_quad_data[0]_reg/D`), which the ECO stage's repair left at -3.4 ps. Trial t18 groups every
+  level below the root gate's net within one column: on r8's placement at global route it reads 322.5 ps at SS
+  for the save branch, hold +4.3 ps at FF and 118 hold buffers (`runs/t18_tree_columns`). The flow sets it
+  since commit e6025bf; detailed routing, the ECO stage and sign-off have not run on it.
+- Macro clock offset of u_bank3: 71.7 ps at SS (limit 100 +/- 25 ps). The ECO stage trims an offset only by
+  removing delay cells from a macro's clock chain, and u_bank3's chain had none (70.7 ps before the stage).
+- Correlation, global-route delay (own record): 20 of the 200 worst paths more than 5% apart (0.949 to 1.069):
+  18 short paths read slow, into `u_ctrl` registers, `u_blend_rd.bank_rd_valid_reg`, `axi_arvalid`,
+  `axi_awvalid` and the enables of fine clock gate `_128117_` and its eight copies, and 2 lane code paths read
+  fast. These are the groups that r6's record split net by net (`runs/r6_release/correlation_analysis.rst`):
+  port and short nets read at the block's average coupling, bundled nets read low. No per-layer value removes
+  both; a coupling term by track usage is proposed, not made.
+- Correlation, stage optimism (own record, judged at every one of the 200 worst routed endpoints since commit
+  d55e03a; earlier records judged worst slack alone and showed the same pattern, r6: 7 and 8 over): placement
+  17 of 183 endpoints over its 100 ps margin (worst 569.9 ps at the enable of fine clock gate `_128103_`; 5 of
+  the 17 are clock-gate enables, timed with ideal clocks), clock tree 36 of 200 over its 60 ps margin (worst
+  121.8 ps, 32 of them save-branch lane and packer registers). Margins that cover them (570 and 125 ps from this
+  record) would be repair targets beyond the period's room; an estimate of the tree's latency at placement is
+  not made.
+- Save pace (own measurement): the AXI4 port sets the pace only for raw blocks. Both passes of
+  `tm_save_ctrl` read each block through the one bank read port, 16 quads each, so a block takes at least 32
+  cycles at any lane count, and for W from 65 to 124 only one lane is wide enough for a code, so such blocks go
+  at one code a cycle (block specification, section 7.2). Every tile saves within the 1,150-cycle limit.
 - A finding of the directed bench (case `preempt_after_restore_error`): a preemption that follows a failed
   restore saves a tile with an all-zero map, and the save's status code replaces the restore's READ_ERR or
   FORMAT in STATUS, so software no longer sees the restore's error. The requirements do not decide this.
+- A mutant that no test catches (`doc/review.rst`, section 3): the test-mode bypass of the `reg_clk` copy of
+  `rst_gpu_n` stuck off delays a crossing acknowledge in test mode by about one `reg_clk` cycle, within the
+  specified bound.
 - The scan regrouping's stretch length (48 flops) is the one value tried (trial t14).
 
-The own correlation script fails `make signoff` on the eleven paths. Each own script was seen to fail on a bad
-input (records of f01 and of the commits that added them; `make test-route-check` for the ECO stage's route
-check, `make test-output-arcs` for the hand-off model's output tables).
+Each own script was seen to fail on a bad input: `make test-correlation` (an optimistic endpoint that the
+former worst-slack check passed), `make save-pace` (a limit of 500 cycles and a flipped image bit, on a
+scratch copy), `make test-route-check` and `make test-output-arcs`, and the records of the commits that
+added the others.
 
 ## Tools
 
@@ -153,8 +136,9 @@ Verilator, Icarus Verilog, KLayout and Python 3; `make model` installs Debian's 
 
 ## Use
 
-    make test          # reference model tests, generated cases, bench, design checks, ECO route check, hand-off output tables
+    make test          # model tests, generated cases, bench, design checks, bench at 3 and 4 lanes, four-state run, save pace, ECO route check, hand-off output tables, correlation verdicts
     make test-lanes    # the bench at LANES = 3 and 4
+    make save-pace     # own save time of each tile class at LANES = 2, 3 and 4 (AXI4 always ready)
     make model         # Murphi protocol models and their broken variants (not in CI)
     make place         # synthesis, floorplan and placement into build/flow
     make early         # sign-off constraint and tap check of the placed database
@@ -175,14 +159,14 @@ Verilator, Icarus Verilog, KLayout and Python 3; `make model` installs Debian's 
     make handoff       # hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) into build/handoff
     make handoff-check # each hand-off view read back and compared (doc/integration.rst, section 2)
 
-Release 1.4 was made as `make signoff NUM_CORES=8 JOBS=10` with an empty build folder (run r6; the flow to
-GDS, of it detailed routing 44 minutes and the ECO stage's route about 40, then the sign-off command and the own
-measurements: 59 minutes to the stop during the first detailed route, then 157 minutes from the clock tree
-stage on), followed by `signoff run signoff/tilemem.toml -D variant=base --out build/signoff/verdict` on the
-same results in a clean clone of commit bc1180a, whose pending list and figure record (`make signoff-record`)
-are written from r6; `runs/r6_release/record.rst` holds both verdicts and how the run was made. Releases 1.3
-(commit 71d403e, run r5, `runs/r5_release`, SIGNOFF OPEN), 1.2 (commit 2564486, run r4), 1.1 (commit 5a01ac8,
-run r2) and 1.0 (commit 5850d9b, run r1) came before.
+Release 1.5 was made as `make signoff NUM_CORES=8 JOBS=10` with an empty build folder (run r8: 3 h 44 min to GDS and 4 h 14 min to the
+end of the own measurements, of it global route 41 min, detailed routing 70 min at a peak of 27.5 GB and the
+ECO stage 69 min), with the sign-off command started again with the recipe's command line after a dry run had held its folder, and then
+`signoff run signoff/tilemem.toml -D variant=base --out build/signoff/verdict` on the same results in a clean
+clone of commit b67fa43, whose pending list and figure record (`make signoff-record`) are written from r8;
+`runs/r8_release/record.rst` holds both verdicts and how the run was made. Releases 1.4 (commit dbc37fe, run
+r6), 1.3 (commit 71d403e, run r5), 1.2 (commit 2564486, run r4), 1.1 (commit 5a01ac8, run r2) and 1.0
+(commit 5850d9b, run r1) came before, on the RTL before the repairs.
 
 A flow run is named by `FLOW_VARIANT` (default `base`); `make signoff FLOW_VARIANT=c1` judges run c1. The
 documents are in `doc/`: the plan (`plan.rst`, the specification with floorplan, clocking, sizes and margins),
@@ -190,7 +174,7 @@ the interface (`interface.rst`), the design review table (`design_review.rst`, `
 notes (`integration.rst`) and the flow set-up record (`flow_setup.rst`).
 
 `.ci/run` runs `make ci`: the tests beside the flow through placement with its floorplan check, then the
-measurements on the placed database beside the early sign-off. From a clean clone with an empty build folder and
-an empty HOME it took 17 min 5 s on commit 5f6ee59 beside run r7's detailed route (`NUM_CORES=4 JOBS=4`;
-15 min 35 s on 1807650 with the machine otherwise idle). The flow to
-GDS (about 2 hours on eight threads) and the whole sign-off run (about 22 minutes at -j 10) are left out of CI.
+measurements on the placed database beside the early sign-off. From a clean clone of commit 1b34169 with an
+empty build folder and an empty HOME it took 26 min 54 s (`NUM_CORES=4 JOBS=4`) beside run r8's detailed
+route. The flow to GDS (3 h 44 min on eight threads in r8) and the whole sign-off run (about 35 minutes at
+-j 10) are left out of CI.
