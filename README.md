@@ -174,7 +174,7 @@ the interface (`interface.rst`), the design review table (`design_review.rst`, `
 notes (`integration.rst`) and the flow set-up record (`flow_setup.rst`).
 
 `.ci/run` runs `make ci`: the tests beside the flow through placement with its floorplan check, then the
-measurements on the placed database beside the early sign-off. From a clean clone of commit 1b34169 with an
-empty build folder and an empty HOME it took 26 min 54 s (`NUM_CORES=4 JOBS=4`) beside run r8's detailed
-route. The flow to GDS (3 h 44 min on eight threads in r8) and the whole sign-off run (about 35 minutes at
+measurements on the placed database beside the early sign-off. From a clean clone of commit cabce5d with an
+empty build folder and an empty HOME it took 25 min 29 s (`NUM_CORES=4 JOBS=4`) beside the sign-off command's
+verdict run on r8 (commit 1b34169: 26 min 54 s beside r8's detailed route). The flow to GDS (3 h 44 min on eight threads in r8) and the whole sign-off run (about 35 minutes at
 -j 10) are left out of CI.
