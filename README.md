@@ -9,16 +9,20 @@ ASAP7 at 1.06 GHz (943 ps) with OpenROAD-flow-scripts and the project's own Tcl 
 <img src="runs/r9_release/layout.png" width="260" alt="Routed block, run r9 (release 1.6), without supply nets and wires: logic west, staging macros in the middle column, bank columns east; flops coloured by clock branch">
 <img src="runs/r9_release/clock_tree.png" width="260" alt="Clock tree of run r9 by branch: render green, save yellow, restore cyan, bank red, control magenta, trunk and reg_clk blue">
 
-**State: signed off (SIGNOFF PASS).** Release 1.6 is commit 7c962cc, made by run r9 on the RTL of commit acc2521 (block
-specification, section 10) with every clock tree level below a root gate's net grouped within one floorplan
-column and with the ECO stage's macro clock trim able to make a tap earlier as well as later. Run r9 is
-`make place` and `make signoff` (`NUM_CORES=8 JOBS=10`) in a clean clone with an empty build folder; its stage
-inputs are those of 7c962cc (`runs/r9_release/record.rst`). The sign-off command on r9's results with the
-pending list and figure record of 7c962cc ends in **SIGNOFF PASS**: 29 checks pass, none open, none failed (30 min at -j 10 in a clean clone of 7c962cc
-with r9's build folder; `runs/r9_release/signoff_verdict_summary.txt`). Inside `make signoff`, with the pending
-list of r8, the command had ended in SIGNOFF FAIL only because nothing failed any more under r8's pending rows. The own correlation record fails (8 of 200
-global-route paths over 5%, 4 placement endpoints over their margin), so `make signoff` exits 2; every other
-own measurement passes.
+**State: not signed off.** On release 1.6 the own correlation record fails (8 of 200 global-route paths over
+5%, 4 placement endpoints over their margin), so `make signoff` exits 2, and the save pace misses its target
+(the AXI4 port sets the pace only for raw blocks). The three misses stand in `signoff/pending`. The sign-off
+command's verdict is SIGNOFF PASS, and every other own script passes.
+
+Release 1.6 is commit 7c962cc, made by run r9 on the RTL of commit acc2521 (block specification, section 10)
+with every clock tree level below a root gate's net grouped within one floorplan column and with the ECO
+stage's macro clock trim able to make a tap earlier as well as later. Run r9 is `make place` and `make signoff`
+(`NUM_CORES=8 JOBS=10`) in a clean clone with an empty build folder; its stage inputs are those of 7c962cc
+(`runs/r9_release/record.rst`). The sign-off command on r9's results with the pending list and figure record
+of 7c962cc ends in SIGNOFF PASS: 29 checks pass, none open, none failed (30 min at -j 10 in a clean clone of
+7c962cc with r9's build folder; `runs/r9_release/signoff_verdict_summary.txt`). Inside r9's `make signoff`,
+with the pending list of commit be5fa80, the command ended in SIGNOFF FAIL only because nothing failed any more
+under three of its pending rows.
 
 ## Targets and results
 
@@ -54,7 +58,8 @@ it differs. Bench, coverage and mutant figures come from r9's sign-off.
 | Scan chains: trace and flush on the final netlist | 16 chains | 16 chains, 0 errors | same | `make scan-flush` |
 | Hand-off views read back | match | match: every figure within 0.47 ps at every corner | every figure within 0.44 ps | `make handoff-check` |
 | RTL against the final netlist | pass | pass, every item | pass | sign-off `rtl` |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF OPEN (slack, clocks, electrical) | `runs/r9_release/signoff_verdict_summary.txt` |
+| Sign-off command verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF OPEN (slack, clocks, electrical) | `runs/r9_release/signoff_verdict_summary.txt` |
+| Block signed off: one `make signoff` run with SIGNOFF PASS and every own script passing | signed off | not signed off: the own correlation record fails (`make signoff` exits 2) and the save pace misses its target | not signed off | `runs/r9_release/record.rst` |
 | Static IR drop at SS | 2% | 0.93% VDD, 0.77% VSS | 1.17% | sign-off `ir` |
 | Power at SS (workload run) | none stated | 49.17 mW | 49.43 mW | sign-off `power` |
 | DRC, LVS, routing, grid, macros, placement, crossings, equivalence, gate-level simulation | pass | pass | pass | sign-off |
@@ -79,7 +84,8 @@ The ECO stage's second round (`FLOW_ECO_ROUNDS = 2`) stays in the flow, off; it 
 r9 (no tap was late with no delay cell left); it was run on a scratch copy of the ECO stage cut after the trim,
 on r8's routed database (commit 2db4a9d).
 
-Open, each with its figure and cause (the first three in `signoff/pending`):
+Open, each with its figure and cause (the first three in `signoff/pending`, each a miss that keeps the block
+from being signed off):
 - Correlation, global-route delay (own record): 8 of the 200 worst paths more than 5% apart (0.9635 to
   1.0714), all short paths read slow: the outputs `axi_arvalid` and `axi_awvalid` and six enables of the
   copies of fine clock gate `_128117_`. Global route reads their port and short nets at the block's average
@@ -115,8 +121,9 @@ added the others.
 
 ## Tools
 
-The project needs the installed sign-off command `signoff`, which is the project's sign-off (only SIGNOFF PASS
-is signed off), OpenROAD-flow-scripts at `$FLOW_HOME`, OpenROAD, Yosys with its built-in slang front end,
+The project needs the installed sign-off command `signoff`, which is the project's sign-off: the block is signed
+off only when one `make signoff` run gives SIGNOFF PASS and every own script passes. It also needs
+OpenROAD-flow-scripts at `$FLOW_HOME`, OpenROAD, Yosys with its built-in slang front end,
 Verilator, Icarus Verilog, KLayout and Python 3; `make model` installs Debian's `rumur` if it is missing.
 
 ## Use
