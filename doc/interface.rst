@@ -252,7 +252,9 @@ restored and replayed as in section 3.4.
 
 With no AXI4 back-pressure and a read latency of L cycles, the time from ``preempt_req`` to ``preempt_ack``
 is at most the drain (at most the time for the fragments in flight to retire, set by the blend unit), plus a
-running restore (at most 1,049 beats, about 1,100 + 2L cycles), plus the save (1,087 cycles from the last retire
+running restore (an uncompressed image of 1,049 beats reaches its last R beat at most 1,100 + 2L cycles after
+its first read address, for L of 100 cycles or less, section 5.1, and then ends; a compressed image has fewer
+beats, but its decoding can hold back the read addresses, and no bound is given for it here), plus the save (1,087 cycles from the last retire
 to the last B response for an uncompressed tile, and 1,104 for the slowest compressed tile, whose blocks have W
 from 65 to 124, at every lane count; block specification, section 7.2), plus the four cycles from the last B response to ``preempt_ack``. Back-pressure adds to each part without
 bound; the block adds no other wait.
@@ -346,6 +348,9 @@ bank write of a retire
 First AW of a save after the end of its drain   8 cycles after the drain's last cycle
 First AR of a restore after the end of its      4 cycles after the drain's last cycle
 drain
+Last R beat of a restore of an uncompressed     1,100 + 2L cycles after its first AR, with no AXI4
+image (1,049 beats)                             back-pressure and each burst's first R beat L cycles after
+                                                its AR, for L of 100 cycles or less
 End of a restore after its last R beat          9 cycles where decoding keeps up with the R beats, at most
                                                 16 x ceil(64 / LANES) + 9 cycles (521 at LANES = 2) for an
                                                 image whose 16 blocks have W = 0

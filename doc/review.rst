@@ -10,7 +10,8 @@ Review table
 a 32 x 32-pixel tile in four 256 x 128 SRAM banks for the blend unit and, on a preemption request, drains the
 fragments in flight and writes the tile, compressed block by block, with its progress map over an AXI4 master
 port. A restore reads it back. This document gives the verification state of each finding of the design review,
-the bench's handling of a CTRL write at the end of a preemption save, and the mutants that survive.
+the bench's handling of a CTRL write at the end of a preemption save, the mutants that survive, and two
+faults outside the sign-off draw with the bench checks that catch them.
 
 1. Findings
 ===========
@@ -215,3 +216,42 @@ phase. ``tm_ctrl`` leaves that phase only on ``restore_done``, which ``tm_axi_rd
 which it returns to IDLE, and ``rst_gpu_n`` returns both to idle. Every ``restore_start`` therefore finds
 ``tm_axi_rd`` in IDLE, and ``state == IDLE`` is 1 whenever it is used. The change is visible only if
 ``tm_axi_rd`` is driven alone, not at the ports of the block.
+
+4. Faults outside the sign-off draw
+===================================
+
+Two one-line changes to the RTL of commit 83c589f passed every run of ``make test``. Each is now caught by a
+check of the bench at its ports; the RTL is unchanged. Each was shown caught by building the bench as ``make
+test-lanes`` does (Verilator, all twelve runs) on a copy of the RTL with the change applied, at LANES = 2, 3
+and 4: the run named below failed at each lane count, and every other run passed. On the unchanged RTL every
+run passed at the same lane counts. Gate-level simulation of the final netlist with these checks was not run.
+
+==== ========================================= ====================================== ========================
+No.  Place                                     Change                                 Caught by
+==== ========================================= ====================================== ========================
+F1   rtl/tm_packer.sv:198, the funnel halves   ``half[h] <= '0`` on reset or start    reset_gpu, packing reset
+                                               removed                                sweep: 6 of 6 trials
+F2   rtl/tm_axi_rd.sv:186, ``stop``            ``read_valid & read_fault`` made       restore, restore pace:
+                                               ``read_valid | read_fault``            L = 0, 8, 40 and 100
+==== ========================================= ====================================== ========================
+
+F1. Without the clear, what a reset leaves in the packer's two 128-bit halves is ORed into the first beat
+written through each half in the next save. A save that runs to its end leaves both halves empty, so only a
+reset that meets a part-filled beat leaves bits there. The first beats through the two halves are progress map
+beats 1 and 2. The earlier runs reset the block during saves, but each save after the reset followed a tile
+drawn in full, whose map is all ones, and ORed bits do not change a beat of ones (traced in run reset_gpu).
+The packing reset sweep of run reset_gpu starts a CTRL save of a gradient tile, whose code groups often end
+part-way through a beat, with AXI4 always ready, and asserts ``rst_gpu_n`` after 12, 73, 134, 195, 256 and 317
+W beats. It then
+draws a full tile and a new draw over quad 240 alone, so that map beats 1 to 7 are zero, and checks the image
+of the next save beat by beat. With the change, each of the six images has one or two wrong map beats at every
+lane count.
+
+F2. With the change, no read address is issued in a cycle that follows a taken R beat, or a cycle in which
+``axi_rresp[1]`` was 1 while ``axi_rvalid`` was 0 (the bench's AXI4 model drives random values there). The
+restore still ends with the right tile, since the read addresses go out in the gaps of the R stream, but later.
+The restore pace check of run restore restores the generated uncompressed case (1,049 beats) with AXI4 always
+ready and each burst's first R beat L cycles after its address, for L = 0, 8, 40 and 100, and checks the
+cycles from the first read address to the last R beat against 1,100 + 2L (interface specification, sections
+4.3 and 5.1). The unchanged RTL takes 1,055 + 2L cycles at each lane count. With the change it takes 1,231 to
+1,271 cycles at L = 0, 1,249 to 1,267 at L = 8, 1,484 to 1,493 at L = 40 and 2,083 to 2,092 at L = 100.

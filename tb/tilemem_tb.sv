@@ -46,6 +46,13 @@ module tilemem_tb;
   localparam int          SCOREBOARD_SIZE   = 64;
   localparam int          READ_LIMIT        = 5;
   localparam int          DRAIN_LIMIT       = 1150;
+  localparam int          PACK_RESET_TRIALS = 6;
+  localparam int          PACK_RESET_FIRST  = 12;
+  localparam int          PACK_RESET_STEP   = 61;
+  localparam int          PACK_RESET_QUAD   = 240;
+  localparam int          RESTORE_PACE_BASE = 1100;
+  localparam int          RESTORE_PACE_RUNS = 4;
+  localparam int          RESTORE_PACE_LATENCY [RESTORE_PACE_RUNS] = '{0, 8, 40, 100};
 
   localparam real         REG_PERIOD_NS     = 4.0;
   localparam real         REG_DRIVE_NS      = 1.0;
@@ -2186,6 +2193,46 @@ module tilemem_tb;
       end
       map_bits = ~map_bits;
     end
+
+    restore_pace();
+  endtask
+
+  // Restore time of an uncompressed image with no AXI4 back-pressure, each
+  // read burst's first beat L cycles after its address is taken: the last R
+  // beat at most 1,100 + 2L cycles after the directory's read address, for L
+  // of 100 cycles or less (interface specification, sections 4.3 and 5.1).
+  // A read address that waits for the R beats of earlier bursts to stop
+  // shows here.
+  task automatic restore_pace();
+    logic [39:0] base;
+    int          latency;
+    int          cycles;
+    int          limit;
+
+    load_case("raw");
+    /* verilator unroll_disable */
+    for (int i = 0; i < RESTORE_PACE_RUNS; i++) begin
+      latency = RESTORE_PACE_LATENCY[i];
+      base    = 40'h26_0000_0000 + 40'(i) * 40'h0_0010_0000 + 40'h0_0000_0A80;
+      set_restore_base(base);
+      load_memory_from_case(base);
+      set_restore_expectation_from_case();
+      u_axi.rdelay_min = latency;
+      u_axi.rdelay_max = latency;
+      ctrl_restore(base, case_beats, CODE_NONE, $sformatf("restore pace, L = %0d", latency));
+      check_restore_reads(base, case_beats, 1'b1, $sformatf("restore pace, L = %0d", latency));
+      if (u_axi.ar_log.size() == 0) begin
+        continue;
+      end
+      cycles = int'(u_axi.r_last_cycle - u_axi.ar_log[0].cycle);
+      limit  = RESTORE_PACE_BASE + 2 * latency;
+      note($sformatf("restore pace, L = %0d: %0d beats in %0d cycles from the first read address to the last R beat, limit %0d",
+                     latency, case_beats, cycles, limit));
+      if (cycles > limit) begin
+        fail($sformatf("restore pace, L = %0d: %0d cycles, over the limit of %0d", latency, cycles, limit));
+      end
+    end
+    axi_quiet();
   endtask
 
   // Random back-pressure and latency on every channel
@@ -2911,6 +2958,60 @@ module tilemem_tb;
       preempt_save(new_base, 0, "save after gpu reset");
     end
     reset_gpu_crossing_sweep();
+    reset_gpu_packing_sweep();
+  endtask
+
+  // rst_gpu_n while a save packs compressed blocks: a gradient tile (code
+  // groups that often end part-way through a 128-bit beat, so the packer
+  // holds part of a beat) is saved by CTRL with AXI4 always ready, and the reset
+  // stops the save after a set number of W beats. The next save, of a new
+  // tile, must write its image exactly: anything the reset left in the
+  // packer would be merged into that image.
+  task automatic reset_gpu_packing_sweep();
+    logic [39:0] base;
+    string       label;
+    int          offset;
+    int          waited;
+
+    /* verilator unroll_disable */
+    for (int trial = 0; trial < PACK_RESET_TRIALS; trial++) begin
+      offset = PACK_RESET_FIRST + trial * PACK_RESET_STEP;
+      label  = $sformatf("packing reset, trial %0d", trial);
+      base   = 40'h7C_0000_0000 + 40'(trial) * 40'h100_0000;
+      set_save_base(base);
+      queue_full_tile(2, 1, 4);
+      wait_render_idle(3000, {label, ", tile"});
+      axi_quiet();
+      u_axi.clear_logs();
+      reg_write(REG_CTRL, 32'h1);
+      waited = 0;
+      while (u_axi.w_log.size() < offset && waited < 5000) begin
+        step();
+        waited++;
+      end
+      if (u_axi.w_log.size() < offset) begin
+        fail($sformatf("%s: %0d W beats of the save, the reset was planned after %0d", label,
+                       u_axi.w_log.size(), offset));
+      end
+      step();
+      pulse_gpu_reset();
+      axi_quiet();
+      step(4);
+
+      // The bases were cleared by the reset. A new draw then covers one quad
+      // of the last map beat, so map beats 1 to 7 are zero: the first beats
+      // through each half of the packer, which would show what it kept.
+      set_save_base(base + 40'h0_0010_0000);
+      queue_full_tile(3, 1, 4);
+      frag_queue.push_back(make_fragment(PACK_RESET_QUAD, 1'b1, 4'hF, -1, 2));
+      wait_render_idle(3000, {label, ", tile after the reset"});
+      if (shadow_map != (1024'hF << (4 * PACK_RESET_QUAD))) begin
+        fail($sformatf("%s: the bench's map marks more than quad %0d", label, PACK_RESET_QUAD));
+      end
+      preempt_save(base + 40'h0_0010_0000, 0, {label, ", save after the reset"});
+    end
+    note($sformatf("packing reset: rst_gpu_n after %0d to %0d W beats of a gradient tile's save, each followed by a checked save",
+                   PACK_RESET_FIRST, PACK_RESET_FIRST + (PACK_RESET_TRIALS - 1) * PACK_RESET_STEP));
   endtask
 
   // rst_gpu_n asserted alone, at its minimum length, with no traffic

@@ -28,7 +28,9 @@ under three of its pending rows.
 
 Each figure names its run; runs and their commits are listed in `runs/runs.rst`, and each run's record is in its
 folder under `runs/`. Run r9 is release 1.6; run r8 (release 1.5, commit b67fa43, the same RTL) is given where
-it differs. Bench, coverage and mutant figures come from r9's sign-off.
+it differs. Bench, coverage and mutant figures come from r9's sign-off. The bench has since gained two checks
+(`doc/review.rst`, section 4); with them, the sign-off checks lock, design, bench, coverage and mutants
+(`make test-bench`) give the same figures on the same RTL, and gate-level simulation has not run with them.
 
 | Target | Limit | Release 1.6, run r9 | Release 1.5, run r8 | Source |
 |---|---|---|---|---|
@@ -71,7 +73,9 @@ Murphi models (`make model`, interface section 9), and the outcome stated wherev
 (interface section 7, each with its directed case); the largest cycle counts at the ports (interface
 section 5.1); the full RTL at LANES = 2 with the bench passing at 2, 3 and 4 lanes, including the directed
 cases of the two repairs of acc2521 (a read held through a restore that fails after the map beats, and
-`rst_gpu_n` at its minimum length swept over every cycle of a crossing register access); reference model and
+`rst_gpu_n` at its minimum length swept over every cycle of a crossing register access), and the checks that
+catch two faults which passed the earlier tests (a reset during packing followed by a save with a sparse map,
+and the restore time of an uncompressed image; `doc/review.rst`, section 4); reference model and
 generated cases; constraints for both modes; the technology set-up (`doc/flow_setup.rst`); floorplan with the
 die fixed at the outline of RTL freeze, placement, scan (16 chains), clock tree, global and detailed routing
 without overflow or router violations, fill and GDS; setup and hold at every corner in both modes; port skew,
