@@ -238,8 +238,9 @@ F2   rtl/tm_axi_rd.sv:186, ``stop``            ``read_valid & read_fault`` made 
 F1. Without the clear, what a reset leaves in the packer's two 128-bit halves is ORed into the first beat
 written through each half in the next save. A save that runs to its end leaves both halves empty, so only a
 reset that meets a part-filled beat leaves bits there. The first beats through the two halves are progress map
-beats 1 and 2. The earlier runs reset the block during saves, but each save after the reset followed a tile
-drawn in full, whose map is all ones, and ORed bits do not change a beat of ones (traced in run reset_gpu).
+beats 1 and 2. Run reset_gpu already reset the block during saves, but each save after such a reset followed a
+tile drawn in full, whose map is all ones, and ORed bits do not change a beat of ones (traced in that run). Run
+directed also leaves bits in the halves at a reset and passed with the fault; it was not traced.
 The packing reset sweep of run reset_gpu starts a CTRL save of a gradient tile, whose code groups often end
 part-way through a beat, with AXI4 always ready, and asserts ``rst_gpu_n`` after 12, 73, 134, 195, 256 and 317
 W beats. It then
